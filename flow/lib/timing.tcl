@@ -34,9 +34,12 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -scenes SS \
         > ${prefix}_setup.rpt
     report_checks -path_delay min -group_path_count 10 -digits 1 -scenes FF > ${prefix}_hold.rpt
-    report_clock_skew -setup -digits 1 > ${prefix}_clock.rpt
-    report_clock_skew -hold -digits 1 >> ${prefix}_clock.rpt
-    report_clock_latency -digits 1 >> ${prefix}_clock.rpt
+    file delete -force ${prefix}_clock.rpt
+    foreach corner $::timing_corners {
+        report_clock_latency -scenes $corner -digits 1 >> ${prefix}_clock.rpt
+        report_clock_skew -setup -scenes $corner -digits 1 >> ${prefix}_clock.rpt
+        report_clock_skew -hold -scenes $corner -digits 1 >> ${prefix}_clock.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > ${prefix}_electrical.rpt
 
     set clock_pins [all_registers -clock_pins]

@@ -8,16 +8,20 @@ source flow/lib/timing.tcl
 open_corner_stage route
 
 # Filler goes in after routing, like the platform's own flow. Every gap in
-# every row is filled and the taps stay where they are.
-set fill_vt [vt_tag [lindex $vt_list 0]]
-filler_placement [list FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt]
+# every row is filled and the taps stay where they are. Each gap takes the
+# filler of its neighbours' Vt, so every Vt needs its own.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $build_dir/final_check.rpt
 
 # views
 save_stage final
 write_def $build_dir/final.def
-write_verilog -remove_cells [list FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt $tap_cell] $build_dir/final.v
+write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/final.v
 
 # Port budgets follow the tree, and the SDC goes ahead of the extracted
 # parasitics so that its port loads are timed with them.
