@@ -22,7 +22,7 @@ KIT := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 STAMP := flow/scripts/stamp.sh
 
 .PHONY: all lib synth floorplan place cts grt route final gds picture placed-picture outline bumps check-floorplan \
-	check-floorplan-selftest early ir-early signoff-function model xcheck ci ci-layout clean FORCE
+	check-floorplan-selftest early ir-early signoff-function model xcheck scan-sim scan-sim-selftest ci ci-layout clean FORCE
 
 all: place
 
@@ -130,9 +130,9 @@ $(BUILD)/gds.hash: $(BUILD)/final.def FORCE
 # The kit has no layout for the fakeram and fakeregfile macros, so they stay empty cells.
 $(BUILD)/final.gds: $(BUILD)/gds.hash
 	$(PYTHON_EXE) flow/scripts/stream_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) \
-		--gds $(CELL_GDS) --top rpe --allow-empty 'fake.*' $(BUILD)/final.def $@.partial > $(BUILD)/gds.log \
+		--gds $(CELL_GDS) --top rpe --allow-empty 'fake.*' $(BUILD)/final.def $(BUILD)/final.partial.gds > $(BUILD)/gds.log \
 		|| { tail -20 $(BUILD)/gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(BUILD)/final.partial.gds $@
 	tail -1 $(BUILD)/gds.log
 
 # layout picture for the README
@@ -201,6 +201,15 @@ model:
 xcheck:
 	bash tests/xcheck/run.sh
 
+# scan shift simulation of a gate-level netlist (NETLIST=build/route_dev/final.v for an older run)
+NETLIST ?= $(FINAL)/final.v
+
+scan-sim:
+	NETLIST=$(NETLIST) THREADS=$(THREADS) bash tests/scan/run.sh
+
+scan-sim-selftest:
+	NETLIST=$(NETLIST) THREADS=$(THREADS) bash tests/scan/run.sh --self-test
+
 # The function checks and the flow share no files, so CI runs them side by side.
 ci:
 	$(MAKE) -j 2 signoff-function ci-layout
@@ -212,3 +221,134 @@ clean:
 	rm -rf $(BUILD) $(LIB_DIR)
 
 FORCE:
+
+# Sign-off, own checks and hand-off views. FINAL names the folder of the final
+# database, netlist and GDS (FINAL=build/route_dev for an older run).
+.PHONY: signoff own-checks own-checks-selftest ir-scaled ir-scaled-selftest slvt-share slvt-share-selftest \
+	check-outline check-outline-selftest clock-tree clock-tree-selftest views
+
+FINAL ?= $(BUILD)
+SYNTH ?= $(BUILD)/synth.v
+SIGNOFF_OUT ?= build/signoff/rpe
+CHECKS := build/checks/$(notdir $(FINAL))
+CHECK_OPENROAD := openroad -threads 4 -exit -no_init
+
+# The whole flow to GDS, sign-off, then the checks that sign-off leaves to us.
+# An OPEN verdict exits 0 and FAIL exits 1, which stops make here.
+signoff: gds
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8
+	$(MAKE) own-checks
+
+own-checks: ir-scaled slvt-share check-outline clock-tree xcheck scan-sim
+
+own-checks-selftest: ir-scaled-selftest slvt-share-selftest check-outline-selftest clock-tree-selftest
+
+$(CHECKS) $(CHECKS)/selftest:
+	mkdir -p $@
+
+# static IR drop at 1.25 times peak, from sign-off's ir check
+ir-scaled: | $(CHECKS)
+	python3 flow/checks/ir_scaled.py $(SIGNOFF_OUT) --odb $(FINAL)/final.odb --report $(CHECKS)/ir_scaled.rpt
+
+ir-scaled-selftest: | $(CHECKS)/selftest
+	python3 flow/checks/raise_ir.py $(SIGNOFF_OUT)/report.json $(CHECKS)/selftest/signoff/report.json
+	if python3 flow/checks/ir_scaled.py $(CHECKS)/selftest/signoff > $(CHECKS)/selftest/ir_scaled.log 2>&1; then \
+		cat $(CHECKS)/selftest/ir_scaled.log; echo "ir-scaled passed a VDD drop of 2.5%"; exit 1; fi
+	grep "FAIL, VDD over" $(CHECKS)/selftest/ir_scaled.log
+	@echo "ir-scaled refused a VDD drop of 2.5% (3.1% at 1.25 times)"
+
+# SLVT share of the final netlist
+slvt-share: $(FINAL)/final.v
+	python3 flow/checks/slvt_share.py $< --macros $(MACROS)
+
+slvt-share-selftest: $(FINAL)/final.v | $(CHECKS)/selftest
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(CHECKS)/selftest/slvt_heavy.v
+	if python3 flow/checks/slvt_share.py $(CHECKS)/selftest/slvt_heavy.v --macros $(MACROS) \
+		> $(CHECKS)/selftest/slvt_share.log 2>&1; then \
+		cat $(CHECKS)/selftest/slvt_share.log; echo "slvt-share passed a netlist with every RVT cell made SLVT"; exit 1; fi
+	grep "FAIL, .* SLVT" $(CHECKS)/selftest/slvt_share.log
+	@echo "slvt-share refused a netlist with every RVT cell made SLVT"
+
+# outline and utilization of the final database
+check-outline: $(FINAL)/final.odb $(SYNTH) | $(CHECKS)
+	FINAL_DB=$(FINAL)/final.odb SYNTH_NETLIST=$(SYNTH) REPORT=$(CHECKS)/outline.rpt \
+		$(CHECK_OPENROAD) -log $(CHECKS)/outline.log flow/checks/outline.tcl > /dev/null \
+		|| { cat $(CHECKS)/outline.rpt; tail -5 $(CHECKS)/outline.log; exit 1; }
+	cat $(CHECKS)/outline.rpt
+
+check-outline-selftest: $(FINAL)/final.odb $(SYNTH) | $(CHECKS)/selftest
+	FINAL_DB=$(FINAL)/final.odb WRONG_DB=$(CHECKS)/selftest/wrong_outline.odb \
+		$(CHECK_OPENROAD) -log $(CHECKS)/selftest/wrong_outline.log flow/checks/wrong_outline.tcl > /dev/null
+	if FINAL_DB=$(CHECKS)/selftest/wrong_outline.odb SYNTH_NETLIST=$(SYNTH) REPORT=$(CHECKS)/selftest/outline.rpt \
+		$(CHECK_OPENROAD) -log $(CHECKS)/selftest/outline.log flow/checks/outline.tcl > /dev/null; then \
+		cat $(CHECKS)/selftest/outline.rpt; echo "check-outline passed a core cut to 80% of its height"; exit 1; fi
+	grep "FAIL  core height" $(CHECKS)/selftest/outline.rpt
+	@echo "check-outline refused a core cut to 80% of its height"
+
+# Clock tree at both corners in both modes, on extracted parasitics.
+# PARASITICS=estimated times a database without detailed routes from its placement.
+PARASITICS ?= extracted
+CLOCK_DIR := $(CHECKS)/clock_$(PARASITICS)
+CLOCK_SPEF := $(if $(filter estimated,$(PARASITICS)),,$(CHECKS)/final.spef)
+CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CLOCK_DIR)/clock_$(mode)_$(corner).rpt))
+
+$(CHECKS)/final.spef: $(FINAL)/final.odb flow/checks/extract.tcl | $(CHECKS)
+	FINAL_DB=$< SPEF=$@ $(CHECK_OPENROAD) -log $(CHECKS)/extract.log flow/checks/extract.tcl > /dev/null \
+		|| { tail -5 $(CHECKS)/extract.log; exit 1; }
+
+$(CLOCK_DIR)/clock_%.rpt: $(FINAL)/final.odb $(CLOCK_SPEF) flow/checks/clock_tree.tcl flow/rpe/rpe_func.sdc \
+		flow/rpe/rpe_shift.sdc
+	mkdir -p $(CLOCK_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FINAL_DB=$(FINAL)/final.odb SPEF=$(CLOCK_SPEF) \
+		REPORT=$@ $(CHECK_OPENROAD) -log $(CLOCK_DIR)/clock_$*.log flow/checks/clock_tree.tcl > /dev/null \
+		|| { tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1; }
+
+clock-tree: $(CLOCK_REPORTS)
+	python3 flow/checks/clock_summary.py $(CLOCK_REPORTS) | tee $(CLOCK_DIR)/summary.rpt
+
+clock-tree-selftest: $(CLOCK_REPORTS) | $(CHECKS)/selftest
+	rm -rf $(CHECKS)/selftest/clock && mkdir -p $(CHECKS)/selftest/clock
+	cp $(CLOCK_REPORTS) $(CHECKS)/selftest/clock/
+	sed -i '/^skew pclk/d' $(CHECKS)/selftest/clock/clock_shift_FF.rpt
+	if python3 flow/checks/clock_summary.py $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_tree.log 2>&1; then \
+		cat $(CHECKS)/selftest/clock_tree.log; echo "clock-tree passed a report without the pclk skew"; exit 1; fi
+	grep "clock_shift_FF.rpt: .* of pclk missing" $(CHECKS)/selftest/clock_tree.log
+	@echo "clock-tree refused a report without the pclk skew"
+
+# hand-off views
+VIEWS := build/views$(if $(filter $(BUILD),$(FINAL)),,/$(notdir $(FINAL)))
+VIEW_CORNERS := SS FF
+VIEW_FILES := $(VIEWS)/rpe.gds $(VIEWS)/rpe.lef $(VIEWS)/rpe.v $(VIEWS)/rpe_func.sdc $(VIEWS)/rpe_shift.sdc \
+	$(VIEWS)/rpe_bumps.csv $(VIEWS)/rpe_ir.rpt $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/rpe.gds: $(FINAL)/final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rpe.v: $(FINAL)/final.v | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rpe_%.sdc: flow/rpe/rpe_%.sdc | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rpe_bumps.csv: flow/rpe/bumps.csv | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rpe.lef: $(FINAL)/final.odb flow/views/abstract.tcl | $(VIEWS)
+	FINAL_DB=$< LEF=$@ $(CHECK_OPENROAD) -log $(VIEWS)/abstract.log flow/views/abstract.tcl > /dev/null \
+		|| { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/rpe_model.sdc: flow/rpe/rpe_func.sdc flow/views/model_sdc.tcl | $(VIEWS)
+	tclsh flow/views/model_sdc.tcl $< $@
+
+$(VIEWS)/rpe_%.lib $(VIEWS)/rpe_%.spef: $(FINAL)/final.odb $(VIEWS)/rpe_model.sdc flow/views/timing_model.tcl
+	CORNER=$* VIEWS=$(VIEWS) FINAL_DB=$< $(CHECK_OPENROAD) -log $(VIEWS)/model_$*.log flow/views/timing_model.tcl > /dev/null \
+		|| { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+
+# Sign-off's drop at 1.0 times peak power with the 1.25 times figures beside it
+$(VIEWS)/rpe_ir.rpt: FORCE | $(VIEWS)
+	python3 flow/checks/ir_scaled.py $(SIGNOFF_OUT) --odb $(FINAL)/final.odb --report $@ --no-bar

@@ -1,0 +1,91 @@
+"""Clock insertion, skew and slew over every mode and corner, from the clock_tree.tcl reports."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("reports", nargs="+", type=pathlib.Path)
+parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
+parser.add_argument("--typical-slew-ps", type=float, default=60.0)
+args = parser.parse_args()
+
+number = r"-?\d+(?:\.\d+)?"
+patterns = {
+    "session": re.compile(r"session (\w+) (\w+) parasitics (.+)"),
+    "insertion": re.compile(rf"insertion (\w+) (flops|macros) (\d+) min ({number}) mean ({number}) max ({number})"),
+    "skew": re.compile(rf"skew (\w+) spread ({number}) setup ({number}) hold ({number})"),
+    "slew": re.compile(rf"slew (\w+) (buffer|gate|register|macro|other) (\d+) worst ({number}) at (\S+)"),
+    "end": re.compile(r"end"),
+}
+
+problems = []
+rows = []
+notes = []
+for path in args.reports:
+    name = re.fullmatch(r"clock_(\w+)_(\w+)", path.stem)
+    if not name:
+        problems.append(f"{path}: not named clock_MODE_CORNER.rpt")
+        continue
+    mode, corner = name.groups()
+    if not path.exists():
+        problems.append(f"{path}: missing")
+        continue
+    found = {}
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        kind = line.split(" ", 1)[0]
+        match = patterns[kind].fullmatch(line) if kind in patterns else None
+        if not match:
+            problems.append(f"{path}:{line_number}: unparsed: {line[:80]}")
+            continue
+        found.setdefault(kind, []).append(match.groups())
+    session = found.get("session", [("", "", "")])[0]
+    if session[:2] != (mode, corner):
+        problems.append(f"{path}: no session line for {mode} at {corner}")
+    if "end" not in found:
+        problems.append(f"{path}: cut short, no end line")
+    parasitics = session[2]
+    if parasitics.startswith("estimated"):
+        notes.append(f"{mode} {corner}: parasitics {parasitics}, so these figures are estimates")
+
+    for clock in args.clocks:
+        flops = [entry for entry in found.get("insertion", []) if entry[:2] == (clock, "flops")]
+        macros = [entry for entry in found.get("insertion", []) if entry[:2] == (clock, "macros")]
+        skew = [entry for entry in found.get("skew", []) if entry[0] == clock]
+        slews = [entry for entry in found.get("slew", []) if entry[0] == clock]
+        if not flops or not skew or not [entry for entry in slews if entry[1] == "register"]:
+            problems.append(f"{path}: insertion, skew or register slew of {clock} missing")
+            continue
+        worst = max(slews, key=lambda entry: float(entry[3]))
+        clock_pins = [entry for entry in slews if entry[1] in ("register", "macro", "gate")]
+        worst_pin = max(clock_pins, key=lambda entry: float(entry[3]))
+        rows.append((mode, corner, clock, flops[0], macros[0] if macros else None, skew[0], worst, worst_pin))
+        for entry in slews:
+            if entry[1] == "other":
+                notes.append(f"{mode} {corner} {clock}: {entry[2]} pins of the tree are on cells that are no buffer, "
+                             f"inverter, clock gate, register or macro, worst {entry[3]} ps at {entry[4]}")
+
+print(f"{'mode':5} {'corner':6} {'clock':5} {'flops':>6} {'insertion min/mean/max ps':>26} {'macros ps':>17}"
+      f" {'spread':>6} {'setup':>6} {'hold':>6} {'tree slew':>9} {'pin slew':>8}  worst pin")
+for mode, corner, clock, flops, macros, skew, worst, worst_pin in rows:
+    insertion = f"{float(flops[3]):.0f} / {float(flops[4]):.0f} / {float(flops[5]):.0f}"
+    macro_text = f"{float(macros[3]):.0f} to {float(macros[5]):.0f}" if macros else "none"
+    print(f"{mode:5} {corner:6} {clock:5} {flops[2]:>6} {insertion:>26} {macro_text:>17}"
+          f" {float(skew[1]):6.1f} {float(skew[2]):6.1f} {float(skew[3]):6.1f} {float(worst[3]):9.1f}"
+          f" {float(worst_pin[3]):8.1f}  {worst_pin[4]} ({worst_pin[1]})")
+
+print("\nInsertion is the late arrival at the flops' clock pins. Spread is the range of those arrivals, and setup and hold\n"
+      "are report_clock_skew's figures, which include the clock uncertainty. Tree slew is the worst over every pin of the\n"
+      "tree, and pin slew the worst at register, macro and clock gate pins. Each pin's slew is in the _pins.txt files.")
+slow = [row for row in rows if row[1] == "SS"]
+if slow:
+    worst = max(slow, key=lambda row: float(row[7][3]))
+    print(f"\nWorst clock-pin slew at SS: {float(worst[7][3]):.1f} ps at {worst[7][4]} ({worst[0]}). "
+          f"Sign-off holds clock pins to {args.typical_slew_ps:g} ps at the typical corner; no bar is set here.")
+for note in notes:
+    print(f"note: {note}")
+if problems:
+    print("\n".join(problems))
+    sys.exit(f"clock-tree: FAIL, {len(problems)} reports missing, short or unparsed")
+print("clock-tree: PASS (figures only; the plan sets no bar on insertion, skew or slow-corner slew)")
