@@ -194,6 +194,7 @@ module rpe
   logic [1:0][LINE_INDEX_BITS-1:0] staged_free_index;
   logic                        unpack_starve;
   logic                        unpack_split;
+  logic                        unpack_load_saved;
 
   rpe_apb_regs u_apb_regs (
     .pclk               (pclk),
@@ -456,6 +457,7 @@ module rpe
     .line_free_index      (staged_free_index),
     .starve               (unpack_starve),
     .split_grant          (unpack_split),
+    .load_saved           (unpack_load_saved),
     .fill_ready           (fill_ready),
     .axi_rvalid           (axi_rvalid),
     .axi_rready           (axi_rready),
@@ -487,6 +489,7 @@ module rpe
     .line_free_index      (staged_free_index),
     .starve               (unpack_starve),
     .split_grant          (unpack_split),
+    .load_saved           (unpack_load_saved),
     .fill_valid           (fill_valid),
     .fill_ready           (fill_ready),
     .fill_queue           (fill_queue),

@@ -79,8 +79,7 @@ module rpe_desc_mgr
     WALK_COUNT,
     WALK_PLAN,
     WALK_LINES,
-    WALK_ISSUE,
-    WALK_TAKEN
+    WALK_ISSUE
   } walk_t;
 
   // page events, one-hot by descriptor
@@ -100,9 +99,26 @@ module rpe_desc_mgr
   assign open_desc = {page_open_queue, write_slot[page_open_queue]};
   assign close_desc = {page_close_queue, open_slot[page_close_queue]};
 
+  // The AW handshake comes late from the east port, so it is registered before it is decoded
+  // to the descriptors and a page turns WRITING a cycle after its AW. Its tracker entry is taken
+  // in the AW cycle itself, so any read issued once the page is WRITING is compared with it, and
+  // its B response reaches the descriptors three cycles after the AW at the earliest.
+  logic                 writing_valid;
+  logic [DESC_BITS-1:0] writing_desc;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writing_valid <= 1'b0;
+      writing_desc <= '0;
+    end else begin
+      writing_valid <= page_writing_valid;
+      writing_desc <= page_writing_desc;
+    end
+  end
+
   assign open_hot = DESCS'(page_open_valid) << open_desc;
   assign close_hot = DESCS'(page_close_valid) << close_desc;
-  assign writing_hot = DESCS'(page_writing_valid) << page_writing_desc;
+  assign writing_hot = DESCS'(writing_valid) << writing_desc;
   assign bdone_hot = DESCS'(bdone_valid) << bdone_desc;
   assign reading_hot = DESCS'(mark_reading) << reading_desc;
   assign release_hot = DESCS'(slot_release_valid) << slot_release_desc;
@@ -290,25 +306,39 @@ module rpe_desc_mgr
 
   assign head_load = next_valid && (!head_valid || head_finish);
 
+  // The next launch's record size is taken when it is read from the table, and the walk checks
+  // it again before the first read like any other.
+  logic [12:0]                next_records;
+  logic [6:0]                 next_record_size;
+  logic [SIZE_FIELD_BITS-1:0] next_size_m1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       next_valid <= 1'b0;
       next_queue <= '0;
       next_tag <= '0;
       next_count_m1 <= '0;
-    end else if (table_read_done) begin
-      next_valid <= 1'b1;
-      next_queue <= table_read_data[1:0];
-      next_tag <= table_read_data[9:2];
-      next_count_m1 <= table_read_data[21:10];
-    end else if (head_load) begin
-      next_valid <= 1'b0;
+      next_records <= '0;
+      next_record_size <= '0;
+      next_size_m1 <= '0;
+    end else begin
+      if (table_read_done) begin
+        next_valid <= 1'b1;
+        next_queue <= table_read_data[1:0];
+        next_tag <= table_read_data[9:2];
+        next_count_m1 <= table_read_data[21:10];
+        next_records <= {1'b0, table_read_data[21:10]} + 13'd1;
+        next_record_size <= {1'b0, cfg_record_size_m1[table_read_data[1:0]]} + 7'd1;
+        next_size_m1 <= cfg_record_size_m1[table_read_data[1:0]];
+      end else if (head_load) begin
+        next_valid <= 1'b0;
+      end
     end
   end
 
   // records received and not yet given to a launch; negative while a launch waits for records
-  // A launch's records are taken off a cycle after it becomes the head, while the walk is still
-  // working out its size.
+  // A launch's records are taken off a cycle after it becomes the head, so the walk's first
+  // waiting cycle does not look at the backlog.
   logic [3:0][15:0]             backlog;
   logic                         claim_valid;
   logic [1:0]                   claim_queue;
@@ -342,22 +372,10 @@ module rpe_desc_mgr
 
   assign launch_active = QUEUES'(head_valid && head_issued) << head_queue;
 
-  // total dwords = records x record size: operands, two partial products, then their sum
-  logic [12:0] records;
-  logic [6:0]  record_size;
-  logic [16:0] product_low;
-  logic [15:0] product_high;
-
-  always_ff @(posedge clk) begin
-    product_low <= records * record_size[3:0];
-    product_high <= records * record_size[6:4];
-  end
-
   // walk data
   logic [1:0]                q;
   logic [SLOT_BITS-1:0]      slot;
   logic [8:0]                offset;
-  desc_state_t               cursor_state;
   logic                      cursor_ready;
   logic                      size_changed;
   logic [1:0]                size_wait;
@@ -365,7 +383,7 @@ module rpe_desc_mgr
   assign q = head_queue;
   assign slot = read_slot[q];
 
-  // each queue's cursor page, selected for the head launch at the end
+  // each queue's cursor page
   desc_state_t queue_cursor_state [QUEUES];
 
   always_comb begin
@@ -373,8 +391,6 @@ module rpe_desc_mgr
       queue_cursor_state[i] = state[{2'(i), read_slot[i]}];
     end
   end
-
-  assign cursor_state = queue_cursor_state[q];
 
   // the page being planned, fixed while the walk works on it
   logic [SLOT_BITS-1:0] walk_slot;
@@ -384,29 +400,88 @@ module rpe_desc_mgr
 
   assign walk_desc = {q, walk_slot};
 
-  // The walk looks at the cursor page's state a cycle late. Every step that moves the cursor
-  // takes at least two cycles before the walk looks again, so the late copy never misleads it.
-  desc_state_t cursor_state_late;
+  // The walk looks at the cursor page's state a cycle late, sampled for the queue that is head in
+  // the next cycle. The copy keeps the descriptor it was taken from, and counts only while that is
+  // still the cursor, so a cursor that moves in the sampling cycle costs a cycle instead of
+  // misleading the walk.
+  logic [1:0]           sample_queue;
+  desc_state_t          cursor_state_late;
+  logic [DESC_BITS-1:0] cursor_desc_late;
+
+  assign sample_queue = head_load ? next_queue : q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cursor_state_late <= DESC_FREE;
+      cursor_desc_late <= '0;
     end else begin
-      cursor_state_late <= cursor_state;
+      cursor_state_late <= queue_cursor_state[sample_queue];
+      cursor_desc_late <= {sample_queue, read_slot[sample_queue]};
     end
   end
 
-  assign cursor_ready = prefix[q] != 3'd0 || cursor_state_late == DESC_WRITING || cursor_state_late == DESC_RESIDENT;
+  assign cursor_ready = prefix[q] != 3'd0
+                     || (cursor_desc_late == {q, slot} && (cursor_state_late == DESC_WRITING || cursor_state_late == DESC_RESIDENT));
 
   // The size compare is a cycle late too. A configuration write needs an idle queue and holds
   // the packer around it, so the cursor page cannot become ready within a cycle of the change.
   always_ff @(posedge clk) begin
     if (reset) begin
       size_changed <= 1'b0;
+    end else if (head_load) begin
+      size_changed <= next_size_m1 != cfg_record_size_m1[next_queue];
     end else begin
       size_changed <= head_size_m1 != cfg_record_size_m1[q];
     end
   end
+
+  // total dwords = records x record size: operands, two partial products, then their sum
+  // The operands hold the next launch's count and size, so that a head that follows straight on
+  // finds its dwords multiplied out. A head whose record size changed while it waited loads its
+  // own, and the next launch's come back when that is done.
+  logic [12:0] records;
+  logic [6:0]  record_size;
+  logic        operands_next;
+  logic        next_multiplied;
+  logic        resize;
+  logic [16:0] product_low;
+  logic [15:0] product_high;
+  logic [18:0] product_total;
+
+  assign resize = walk == WALK_WAIT && cursor_ready && !head_issued && size_changed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      records <= '0;
+      record_size <= '0;
+      operands_next <= 1'b0;
+      next_multiplied <= 1'b0;
+    end else begin
+      next_multiplied <= operands_next && !head_load;
+      if (resize) begin
+        records <= {1'b0, head_count_m1} + 13'd1;
+        record_size <= {1'b0, cfg_record_size_m1[q]} + 7'd1;
+        operands_next <= 1'b0;
+      end else if (table_read_done) begin
+        records <= {1'b0, table_read_data[21:10]} + 13'd1;
+        record_size <= {1'b0, cfg_record_size_m1[table_read_data[1:0]]} + 7'd1;
+        operands_next <= 1'b1;
+      end else if (!operands_next && next_valid && walk != WALK_SIZE) begin
+        records <= next_records;
+        record_size <= next_record_size;
+        operands_next <= 1'b1;
+      end else if (head_load) begin
+        operands_next <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_low <= records * record_size[3:0];
+    product_high <= records * record_size[6:4];
+  end
+
+  assign product_total = 19'(product_low) + 19'({product_high, 4'd0});
 
   // fill-side credits
   logic [7:0] line_credit;
@@ -427,6 +502,27 @@ module rpe_desc_mgr
 
   logic unused_desc_bits;
   assign unused_desc_bits = ^desc_read_data[63:9];
+
+  // The page count and address stay in the plan registers after a page is planned, and a launch
+  // that goes on in the same page skips the table read. They are dropped when that descriptor is
+  // closed again or its ring is changed.
+  logic                 page_known;
+  logic [DESC_BITS-1:0] page_desc;
+  logic                 page_hit;
+
+  assign page_hit = page_known && page_desc == {q, slot};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      page_known <= 1'b0;
+      page_desc <= '0;
+    end else if (walk == WALK_COUNT) begin
+      page_known <= 1'b1;
+      page_desc <= walk_desc;
+    end else if ((page_close_valid && close_desc == page_desc) || cfg_ring_reset[page_desc[7:6]]) begin
+      page_known <= 1'b0;
+    end
+  end
 
   // page plan
   logic [8:0]                page_dwords;
@@ -546,9 +642,12 @@ module rpe_desc_mgr
   assign launch_issue_dwords = total;
 
   // walk
-  // The head is released when its last burst is asked for and the next head loads in the same
-  // cycle. A launch of one 63-dword record fills in eight beats, so the walk must not take longer.
-  // The next burst then waits in issue until the tracker has taken the AR.
+  // The head is released when its last burst is asked for, and the next head, already multiplied
+  // out, loads in the same cycle and starts waiting at once. A launch of one 63-dword record fills
+  // in eight beats, so the walk must average less: a launch that goes on in the same page takes
+  // four cycles (wait, plan, lines, issue), and a burst in a new page adds two for the table read
+  // and the count. After a burst the walk does not wait for the AR handshake, and the next burst
+  // waits in issue until the tracker has taken the previous AR.
   assign prefix_covers = total <= 19'(walk_prefix);
   assign head_finish = (walk == WALK_PREFIX && prefix_covers)
                     || (walk == WALK_LINES && !has_lines && total == 19'(take))
@@ -562,8 +661,6 @@ module rpe_desc_mgr
       head_tag <= '0;
       head_count_m1 <= '0;
       head_size_m1 <= '0;
-      records <= '0;
-      record_size <= '0;
       walk_slot <= '0;
       offset <= '0;
       walk_prefix <= '0;
@@ -590,7 +687,7 @@ module rpe_desc_mgr
         WALK_SIZE: begin
           size_wait <= size_wait - 2'd1;
           if (size_wait == 2'd0) begin
-            total <= 19'(product_low) + 19'({product_high, 4'd0});
+            total <= product_total;
             walk <= WALK_WAIT;
           end
         end
@@ -598,7 +695,7 @@ module rpe_desc_mgr
         // The record size is checked again when the first data is there, because until then
         // the queue may be idle and its record size may still be written.
         WALK_WAIT: begin
-          if (cursor_ready && !head_issued && size_changed) begin
+          if (resize) begin
             head_size_m1 <= cfg_record_size_m1[q];
             size_wait <= 2'd1;
             walk <= WALK_SIZE;
@@ -607,10 +704,15 @@ module rpe_desc_mgr
               launch_issue_valid <= 1'b1;
               head_issued <= 1'b1;
             end
-            walk <= prefix[q] != 3'd0 ? WALK_PREFIX : WALK_READ;
+            if (prefix[q] != 3'd0) begin
+              walk <= WALK_PREFIX;
+            end else if (page_hit) begin
+              walk <= WALK_PLAN;
+            end else begin
+              walk <= WALK_READ;
+            end
           end
           // loaded in every waiting cycle to keep them off the decision's fanout
-          record_size <= {1'b0, cfg_record_size_m1[q]} + 7'd1;
           walk_slot <= slot;
           offset <= read_offset[q];
           walk_prefix <= prefix[q];
@@ -672,12 +774,6 @@ module rpe_desc_mgr
             end else begin
               read_offset[q] <= take_end;
             end
-            walk <= WALK_TAKEN;
-          end
-        end
-
-        WALK_TAKEN: begin
-          if (rd_req_taken) begin
             walk <= WALK_WAIT;
           end
         end
@@ -699,12 +795,15 @@ module rpe_desc_mgr
         head_queue <= next_queue;
         head_tag <= next_tag;
         head_count_m1 <= next_count_m1;
-        head_size_m1 <= cfg_record_size_m1[next_queue];
-        records <= {1'b0, next_count_m1} + 13'd1;
-        record_size <= {1'b0, cfg_record_size_m1[next_queue]} + 7'd1;
+        head_size_m1 <= next_size_m1;
         head_issued <= 1'b0;
-        size_wait <= 2'd1;
-        walk <= WALK_SIZE;
+        if (next_multiplied) begin
+          total <= product_total;
+          walk <= WALK_WAIT;
+        end else begin
+          size_wait <= 2'd1;
+          walk <= WALK_SIZE;
+        end
       end else if (head_finish) begin
         head_valid <= 1'b0;
         walk <= WALK_IDLE;
@@ -776,7 +875,7 @@ module rpe_desc_mgr
     end else begin
       for (int i = 0; i < QUEUES; i++) begin
         close_request[i] <= (page_open_flag[i] && page_asked[i] && asked_received[i])
-                         || (walk == WALK_WAIT && q == 2'(i) && prefix[i] == 3'd0
+                         || (walk == WALK_WAIT && !claim_valid && q == 2'(i) && prefix[i] == 3'd0
                              && queue_cursor_state[i] == DESC_OPEN && !backlog[i][15]);
       end
     end

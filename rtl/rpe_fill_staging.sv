@@ -1,9 +1,9 @@
 // Fill staging takes R beats into a pool of 128 lines spread over four two-port banks, bank b
 // holding bits 64b+63:64b of every line, and lists the lines in arrival order for the unpacker.
 // A line is registered at the east edge, written a cycle later and readable the cycle after.
-// A beat planner walks the bursts and launches up to two lines ahead of R and works out how many
-// unpacker cycles each line will take, so that axi_rready admits a line only when its first fill
-// beat can still leave within the latency bound.
+// A beat planner walks the bursts and launches up to two lines ahead of R, one line a cycle even
+// across a launch switch, and works out how many unpacker cycles each line will take, so that
+// axi_rready admits a line only when its first fill beat can still leave within the latency bound.
 module rpe_fill_staging
   import rpe_pkg::*;
 (
@@ -42,6 +42,7 @@ module rpe_fill_staging
   input  logic [1:0][LINE_INDEX_BITS-1:0] line_free_index,
   input  logic                          starve,
   output logic                          split_grant,
+  input  logic                          load_saved,
   input  logic                          fill_ready,
 
   input  logic                          axi_rvalid,
@@ -98,6 +99,7 @@ module rpe_fill_staging
     logic [3:0]      line_dwords;
     logic            line_last;
     logic            held_next;
+    logic            held_free;
     logic [2:0]      held_first;
     logic [3:0]      held_valid;
     logic [3:0][2:0] held_start;
@@ -185,14 +187,16 @@ module rpe_fill_staging
     return {whole, remainder};
   endfunction
 
+  function automatic logic [8:0][7:0] divide_table(input logic [5:0] size_m1);
+    for (int k = 0; k <= 8; k++) begin
+      divide_table[k] = divide_space(4'(k), size_m1);
+    end
+  endfunction
+
   // The divide for the next item is done a cycle early for each lane the item could start at, so
   // the step from one item to the next only selects a result. The table for the record size is
   // formed first and the line size, which is known late, only shifts it.
-  function automatic logic [7:0][7:0] divide_lanes(input logic [3:0] dwords, input logic [5:0] size_m1);
-    logic [8:0][7:0] table_by_space;
-    for (int k = 0; k <= 8; k++) begin
-      table_by_space[k] = divide_space(4'(k), size_m1);
-    end
+  function automatic logic [7:0][7:0] divide_lanes(input logic [3:0] dwords, input logic [8:0][7:0] table_by_space);
     for (int p = 0; p < 8; p++) begin
       divide_lanes[p] = '0;
       for (int d = 1; d <= 8; d++) begin
@@ -233,6 +237,8 @@ module rpe_fill_staging
   logic       item_valid;
   logic       item_held;
   logic [3:0] item_slots;
+  logic       item_ends;
+  logic [3:0] item_stop;
   plan_t      item_next;
 
   assign tail_launch = launch_entry[tail.launch_ptr[1:0]];
@@ -259,6 +265,7 @@ module rpe_fill_staging
     logic [3:0]  launch_stop;
     logic        launch_ends;
     logic        first;
+    logic        load_cycle;
     logic        started;
     logic [4:0]  records_low;
     logic [8:0]  records_high_less;
@@ -285,6 +292,9 @@ module rpe_fill_staging
     launch_ends = tail.launch_left[18:4] == '0 && tail.launch_left[3:0] <= room;
     launch_stop = {1'b0, tail.held_first} + tail.launch_left[3:0];
     first = beat_fill == 3'd0 && record_left == 6'd0 && whole == 4'd0;
+    load_cycle = first && !(item_held && tail.held_free);
+    item_ends = launch_ends;
+    item_stop = launch_stop;
 
     if (beat_fill != 3'd0) begin
       leading = 7'(record_left) + 7'(beat_fill) > 7'd8 ? 4'd2 : 4'd1;
@@ -353,14 +363,98 @@ module rpe_fill_staging
         item_next.beat_fill = 3'd0;
       end else begin
         // The last record started here runs into the next line. Its first beat is cut at the end
-        // of an R line read in the same cycle, and waits a cycle for a held line to load the window.
-        item_slots = leading + whole + ((remainder == 4'd8 || first) ? 4'd1 : 4'd0);
+        // of an R line read in the same cycle, and waits a cycle for a held line to load the window
+        // unless the line is still in the window from the queue's previous launch.
+        item_slots = leading + whole + ((remainder == 4'd8 || load_cycle) ? 4'd1 : 4'd0);
         item_next.record_left = 6'(size - 7'(remainder));
         item_next.beat_fill = (remainder == 4'd8 || (first && !item_held)) ? 3'd0 : remainder[2:0];
       end
     end
     if (launch_ends) begin
       item_next.active = 1'b0;
+    end
+  end
+
+  // divide tables for the record sizes of this launch and the next
+  logic [8:0][7:0] tail_table;
+  logic [8:0][7:0] launch_table;
+
+  assign tail_table = divide_table(tail.size_m1);
+  assign launch_table = divide_table(tail_launch.size_m1);
+
+  // launch switch
+  // A line that ends the launch also loads the next listed launch, and plans that launch's held
+  // line in the same step when the launch goes on past it. The held line's inputs are all
+  // registers, so this runs beside the line item instead of after it.
+  logic       switch_item;
+  logic       switch_fold;
+  logic [3:0] switch_slots;
+  plan_t      switch_next;
+  logic [3:0] switch_dwords;
+
+  always_comb begin
+    logic [1:0]  next_queue;
+    logic        same_queue;
+    logic        has_held;
+    logic [2:0]  held_first;
+    logic [3:0]  room;
+    logic        next_ends;
+    logic [7:0]  divided;
+    logic [3:0]  whole;
+    logic [3:0]  remainder;
+    logic        started;
+
+    next_queue = tail_launch.queue_id;
+    same_queue = next_queue == tail.queue_id;
+
+    // the next launch's held line: the line ending now, or one kept from an earlier launch
+    if (same_queue) begin
+      has_held = item_stop < tail.line_dwords;
+      held_first = item_stop[2:0];
+      switch_dwords = tail.line_dwords;
+    end else begin
+      has_held = tail.held_valid[next_queue];
+      held_first = tail.held_start[next_queue];
+      switch_dwords = tail.held_dwords[next_queue];
+    end
+    room = switch_dwords - {1'b0, held_first};
+    next_ends = tail_launch.dwords[18:4] == '0 && tail_launch.dwords[3:0] <= room;
+    divided = launch_table[room];
+    whole = divided[7:4];
+    remainder = divided[3:0];
+    started = remainder != 4'd0;
+
+    switch_item = !item_held && item_ends && launch_in;
+    switch_fold = has_held && !next_ends;
+
+    // A held line of another queue is planned with a cycle to load it into the window when its
+    // first beat runs into the next line. The unpacker skips that cycle when it has a copy in its
+    // spare window, and says so (load_saved).
+    if (!started) begin
+      switch_slots = whole;
+    end else begin
+      switch_slots = whole + ((remainder == 4'd8 || (whole == 4'd0 && !same_queue)) ? 4'd1 : 4'd0);
+    end
+
+    switch_next = item_next;
+    switch_next.launch_ptr = tail.launch_ptr + 3'd1;
+    switch_next.active = 1'b1;
+    switch_next.queue_id = next_queue;
+    switch_next.size_m1 = tail_launch.size_m1;
+    switch_next.records = tail_launch.count;
+    switch_next.launch_left = tail_launch.dwords;
+    switch_next.held_free = same_queue;
+    if (switch_fold) begin
+      switch_next.held_valid[next_queue] = 1'b0;
+      switch_next.launch_left = tail_launch.dwords - 19'(room);
+      switch_next.records = tail_launch.count - 13'(whole) - 13'(started);
+      switch_next.record_left = started ? 6'(7'(tail_launch.size_m1) + 7'd1 - 7'(remainder)) : 6'd0;
+      switch_next.beat_fill = (started && remainder != 4'd8) ? remainder[2:0] : 3'd0;
+    end else if (has_held) begin
+      // the next launch ends inside its held line too, which is then an item of its own
+      switch_next.held_next = 1'b1;
+      switch_next.held_first = held_first;
+      switch_next.line_dwords = switch_dwords;
     end
   end
 
@@ -395,16 +489,24 @@ module rpe_fill_staging
   assign item_used = item_push || held_alone || held_fold;
 
   // divide for the item after this cycle's update
-  logic [3:0] divide_dwords;
-  logic [5:0] divide_size_m1;
+  logic [3:0]      divide_dwords;
+  logic [8:0][7:0] divide_by_space;
 
   always_comb begin
-    divide_size_m1 = tail.size_m1;
-    if (item_used) begin
-      divide_dwords = item_held ? here_shape[3:0] : (tail.line_last ? after_shape[3:0] : same_shape[3:0]);
+    divide_by_space = tail_table;
+    if (item_used && item_held) begin
+      divide_dwords = here_shape[3:0];
+    end else if (item_used && switch_item && switch_next.held_next) begin
+      divide_dwords = switch_dwords;
+      divide_by_space = launch_table;
+    end else if (item_used) begin
+      divide_dwords = tail.line_last ? after_shape[3:0] : same_shape[3:0];
+      if (switch_item) begin
+        divide_by_space = launch_table;
+      end
     end else if (!tail.active && launch_in) begin
       divide_dwords = tail.held_valid[tail_launch.queue_id] ? tail.held_dwords[tail_launch.queue_id] : tail.line_dwords;
-      divide_size_m1 = tail_launch.size_m1;
+      divide_by_space = launch_table;
     end else if (!tail.line_known && !tail.held_next) begin
       divide_dwords = here_shape[3:0];
     end else begin
@@ -417,7 +519,7 @@ module rpe_fill_staging
       tail_divide <= '0;
       tail_divided <= 1'b0;
     end else begin
-      tail_divide <= divide_lanes(divide_dwords, divide_size_m1);
+      tail_divide <= divide_lanes(divide_dwords, divide_by_space);
       tail_divided <= !split_grant;
     end
   end
@@ -445,11 +547,14 @@ module rpe_fill_staging
         committed.beat_fill <= 3'd0;
         ahead_valid <= '0;
       end else begin
-        if (item_used) begin
+        if (item_used && switch_item) begin
+          tail <= switch_next;
+        end else if (item_used) begin
           tail <= item_next;
         end else if (!tail.active && launch_in) begin
           tail.launch_ptr <= tail.launch_ptr + 3'd1;
           tail.active <= 1'b1;
+          tail.held_free <= tail_launch.queue_id == tail.queue_id;
           tail.queue_id <= tail_launch.queue_id;
           tail.size_m1 <= tail_launch.size_m1;
           tail.records <= tail_launch.count;
@@ -477,11 +582,12 @@ module rpe_fill_staging
         ahead_valid <= shifted_valid;
         if (item_push) begin
           ahead[shifted_valid[0]].slots <= item_slots;
-          ahead[shifted_valid[0]].extra_valid <= 1'b0;
+          ahead[shifted_valid[0]].extra_valid <= switch_item && switch_fold;
+          ahead[shifted_valid[0]].extra_slots <= switch_slots;
           ahead[shifted_valid[0]].dwords <= tail.line_dwords;
           ahead[shifted_valid[0]].last <= tail.line_last;
           ahead[shifted_valid[0]].burst <= tail.burst_ptr[2:0];
-          ahead[shifted_valid[0]].next <= item_next;
+          ahead[shifted_valid[0]].next <= switch_item ? switch_next : item_next;
           ahead_valid[shifted_valid[0]] <= 1'b1;
         end else if (held_fold) begin
           // a held line right behind a planned line is counted with that line
@@ -497,9 +603,13 @@ module rpe_fill_staging
   // A held line is added only when no line is planned, so it never comes in the same cycle as a
   // taken line. Every check compares the horizon with a limit worked out from registers, and
   // fill_ready, which arrives late, only picks one of two results.
+  logic       saved_late;
+  logic [6:0] horizon_base;
   logic [6:0] horizon_floor;
   logic [6:0] horizon_add;
   logic [6:0] horizon_raised;
+  logic [6:0] horizon_kept;
+  logic [6:0] horizon_spent;
   logic [6:0] horizon_next;
   logic [6:0] candidate_floor;
   logic [6:0] candidate_add;
@@ -508,8 +618,27 @@ module rpe_fill_staging
   assign horizon_floor = intake_valid ? TAKEN_FIRST_BEAT : (held_pending ? HELD_FIRST_BEAT : 7'd0);
   assign horizon_add = intake_valid ? 7'(ahead[0].slots) + (ahead[0].extra_valid ? 7'(ahead[0].extra_slots) : 7'd0)
                                     : (held_pending ? 7'(held_pending_slots) : 7'd0);
-  assign horizon_raised = (horizon > horizon_floor ? horizon : horizon_floor) + horizon_add;
-  assign horizon_next = (fill_ready && horizon_raised != 7'd0) ? horizon_raised - 7'd1 : horizon_raised;
+
+  // A launch that the unpacker starts from its spare window takes a cycle less than planned.
+  // The news crosses the block, so it is registered here and reaches the horizon two cycles after
+  // the launch loads, which only leaves the horizon high until then.
+  assign horizon_base = (saved_late && horizon != 7'd0) ? horizon - 7'd1 : horizon;
+  assign horizon_raised = (horizon_base > horizon_floor ? horizon_base : horizon_floor) + horizon_add;
+
+  // A split cuts a planned straddling beat in two, and the head left in the window was never
+  // counted, so the grant adds its cycle after this cycle's step. It matters when a consumer
+  // stall holds the cut back while lines are accepted.
+  always_comb begin
+    if (split_grant) begin
+      horizon_kept = horizon_raised + 7'd1;
+      horizon_spent = horizon_raised != 7'd0 ? horizon_raised : 7'd1;
+    end else begin
+      horizon_kept = horizon_raised;
+      horizon_spent = horizon_raised != 7'd0 ? horizon_raised - 7'd1 : 7'd0;
+    end
+  end
+
+  assign horizon_next = fill_ready ? horizon_spent : horizon_kept;
 
   assign candidate_floor = axi_rready ? LINE_FIRST_BEAT : 7'd0;
   assign candidate_add = axi_rready ? 7'(shifted[0].slots) + (shifted[0].extra_valid ? 7'(shifted[0].extra_slots) : 7'd0) : 7'd0;
@@ -529,8 +658,10 @@ module rpe_fill_staging
   always_ff @(posedge clk) begin
     if (reset) begin
       horizon <= '0;
+      saved_late <= 1'b0;
     end else begin
       horizon <= horizon_next;
+      saved_late <= load_saved;
     end
   end
 

@@ -1,8 +1,10 @@
 // The fill unpacker turns the lines of fill staging, taken in arrival order, into record-aligned
 // beats on the fill port. Each cycle it issues at most one beat, which reads at most one line: a
-// beat starts in the window (the line read last) or in a line read now, and a beat that runs past
-// the window's end takes its remaining dwords from the line read now. The read data and the window
-// are rotated together into a three-entry output queue whose head drives the fill port.
+// beat starts in the window (the line read last), the spare window or a line read now, and a beat
+// that runs past its start line takes its remaining dwords from the line read now. The read data
+// and the stored line are rotated together into a three-entry output queue whose head drives the
+// fill port. A line that a launch ends inside is kept for its queue's next launch, in the window or
+// copied into the spare window in a free read cycle, so that launch starts without a load cycle.
 module rpe_fill_unpacker
   import rpe_pkg::*;
 (
@@ -30,6 +32,7 @@ module rpe_fill_unpacker
   output logic [1:0][LINE_INDEX_BITS-1:0] line_free_index,
   output logic                          starve,
   input  logic                          split_grant,
+  output logic                          load_saved,
 
   output logic                          fill_valid,
   input  logic                          fill_ready,
@@ -112,14 +115,20 @@ module rpe_fill_unpacker
   logic [3:0]                   held_avail [QUEUES];
   logic [3:0]                   held_error;
 
+  // Two line registers take turns as the window, which holds the current line, and the spare
+  // window, which keeps the held line of a queue whose launch comes up later.
+  logic                         window_sel;
+  logic                         spare_valid;
+  logic [1:0]                   spare_queue;
+
   logic                         split_pending;
 
   // output queue occupancy
-  logic [2:0]                   out_valid;
+  logic [1:0]                   out_count;
   logic                         stage_valid;
   logic                         credit;
 
-  assign credit = !out_valid[2] && !(out_valid[1] && stage_valid);
+  assign credit = out_count < 2'd2 || (out_count == 2'd2 && !stage_valid);
 
   // next line source when the window is spent
   logic                         source_valid;
@@ -230,18 +239,136 @@ module rpe_fill_unpacker
   assign launch_end = beat && record_end && last_record;
   assign launch_load = (!active || launch_end) && launch_waiting;
 
+  // spare window target
+  // A held line of another queue is copied into the spare window in a cycle in which no beat
+  // reads. The next launch's line ranks first, then that of the launch after it, then any other,
+  // because runs of whole-line beats leave no free cycle and a launch may not be listed yet while
+  // there is one. A copy is replaced only by a line of higher rank. A held line changes only
+  // after a launch of its queue loads, which drops the copy.
+  logic [1:0] after_queue;
+  logic       after_waiting;
+  logic       head_target;
+  logic       after_target;
+  logic [3:0] other_held;
+  logic       target_valid;
+  logic [1:0] target_queue;
+  logic [1:0] target_rank;
+  logic [1:0] spare_rank;
+
+  assign after_queue = launch_entry[2'(launch_read_ptr[1:0] + 2'd1)].queue_id;
+  assign after_waiting = launch_waiting && launch_write_ptr != launch_read_ptr + 3'd1;
+  assign head_target = launch_waiting && launch_head.queue_id != launch_queue && held_valid[launch_head.queue_id];
+  assign after_target = after_waiting && after_queue != launch_queue && after_queue != launch_head.queue_id
+                     && held_valid[after_queue];
+  assign other_held = held_valid & ~(4'd1 << launch_queue);
+
+  always_comb begin
+    target_valid = 1'b1;
+    if (head_target) begin
+      target_queue = launch_head.queue_id;
+      target_rank = 2'd3;
+    end else if (after_target) begin
+      target_queue = after_queue;
+      target_rank = 2'd2;
+    end else begin
+      target_valid = other_held != 4'd0;
+      target_queue = 2'd0;
+      for (int i = QUEUES - 1; i >= 0; i--) begin
+        if (other_held[i]) begin
+          target_queue = 2'(i);
+        end
+      end
+      target_rank = 2'(target_valid);
+    end
+
+    if (!spare_valid) begin
+      spare_rank = 2'd0;
+    end else if (launch_waiting && spare_queue == launch_head.queue_id) begin
+      spare_rank = 2'd3;
+    end else if (after_waiting && spare_queue == after_queue) begin
+      spare_rank = 2'd2;
+    end else begin
+      spare_rank = 2'd1;
+    end
+  end
+
+  // The copy is picked a cycle ahead, so the read address sees only flops. It is checked again
+  // when it is read: its queue must still have the line and must not have become the current one.
+  logic                       copy_valid;
+  logic [1:0]                 copy_queue;
+  logic [LINE_INDEX_BITS-1:0] copy_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_valid <= 1'b0;
+      copy_queue <= '0;
+      copy_index <= '0;
+    end else begin
+      copy_valid <= active && target_rank > spare_rank;
+      copy_queue <= target_queue;
+      copy_index <= held_index[target_queue];
+    end
+  end
+
   // line reads and pops
-  assign read_enable = straddle_beat || fresh_beat || fresh_load;
-  assign read_index = straddle_beat ? line_index : source_index;
+  logic                       beat_read;
+  logic                       read_line;
+  logic                       copy_read;
+  logic [LINE_INDEX_BITS-1:0] other_index;
+
+  assign beat_read = straddle_beat || fresh_beat || fresh_load;
+  assign read_line = straddle_beat || (fresh_beat && !source_held);
+  assign copy_read = copy_valid && active && (current_valid || !source_held);
+  assign other_index = (current_valid || !source_held) ? copy_index : held_index[launch_queue];
+
+  assign read_enable = beat_read || copy_read;
+  assign read_index = read_line ? line_index : other_index;
   assign line_pop = straddle_beat || ((fresh_beat || fresh_load) && !source_held);
 
   // A straddling beat always spends the window's line. The line the beat ends in is given back
   // when spent, kept for the queue's next launch when the launch ends inside it, or else stays current.
-  logic                       end_free;
-  logic                       end_hold;
+  logic end_free;
+  logic end_hold;
 
   assign end_free = (beat || fresh_load) && end_spent;
   assign end_hold = launch_end && !end_spent;
+
+  // kept lines at a launch switch
+  // A line kept for the next launch of the same queue is still in the window, so it simply stays
+  // current, and a launch of that queue that loads after an idle spell takes it from the window
+  // without a read. A launch of another queue takes its line from the spare window when the copy
+  // is there. A line kept for a queue whose launch is further off goes into the spare window,
+  // since the launches in between overwrite the window. It replaces a copy only when that copy
+  // has no listed launch and the launch after next is of this queue.
+  logic       keep_line;
+  logic       window_held;
+  logic       spare_held;
+  logic       spare_capture;
+  logic       spare_copy;
+  logic [3:0] spare_want;
+
+  assign keep_line = end_hold && launch_waiting && launch_head.queue_id == launch_queue;
+  assign window_held = launch_load && !active && launch_head.queue_id == launch_queue && held_valid[launch_queue];
+  assign spare_held = launch_load && spare_valid && spare_queue == launch_head.queue_id && held_valid[launch_head.queue_id];
+  assign spare_capture = end_hold && !keep_line
+                      && (spare_rank == 2'd0 || (spare_rank == 2'd1 && after_waiting && after_queue == launch_queue));
+
+  // a copy is not taken while a launch loads, since that launch may be its target
+  assign spare_copy = copy_read && !beat_read && !launch_load && !spare_capture
+                   && held_valid[copy_queue] && copy_queue != launch_queue;
+
+  // A launch of another queue than the one before it that starts from the spare skips the load
+  // cycle that fill staging planned for it whenever its first beat runs into the next line, and
+  // fill staging is told so. Fill staging plans no load cycle after a launch of the same queue.
+  assign spare_want = launch_head.size_m1[5:3] != 3'd0 ? 4'd8 : {1'b0, launch_head.size_m1[2:0]} + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_saved <= 1'b0;
+    end else begin
+      load_saved <= spare_held && launch_head.queue_id != launch_queue && spare_want > held_avail[launch_head.queue_id];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -311,6 +438,9 @@ module rpe_fill_unpacker
       current_start <= '0;
       current_avail <= '0;
       current_error <= 1'b0;
+      window_sel <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_queue <= '0;
       held_valid <= '0;
       held_error <= '0;
       for (int q = 0; q < QUEUES; q++) begin
@@ -319,18 +449,48 @@ module rpe_fill_unpacker
         held_avail[q] <= '0;
       end
     end else begin
-      if (beat || fresh_load) begin
-        current_valid <= !end_spent && !launch_end;
+      // A kept line becomes the spare, and a launch that starts from the spare makes it the window.
+      if (spare_held || spare_capture) begin
+        window_sel <= !window_sel;
+      end
+
+      if (spare_capture) begin
+        spare_valid <= 1'b1;
+        spare_queue <= launch_queue;
+      end else if (launch_load && launch_head.queue_id == spare_queue) begin
+        spare_valid <= 1'b0;
+      end else if (spare_copy) begin
+        spare_valid <= 1'b1;
+        spare_queue <= copy_queue;
+      end
+
+      if (spare_held) begin
+        current_valid <= 1'b1;
+        current_index <= held_index[launch_head.queue_id];
+        current_start <= held_start[launch_head.queue_id];
+        current_avail <= held_avail[launch_head.queue_id];
+        current_error <= held_error[launch_head.queue_id];
+      end else if (beat || fresh_load) begin
+        current_valid <= !end_spent && (!launch_end || keep_line);
         current_index <= end_index;
         current_start <= end_start;
         current_avail <= end_avail;
         current_error <= end_error;
+      end else if (window_held) begin
+        current_valid <= 1'b1;
+        current_index <= held_index[launch_queue];
+        current_start <= held_start[launch_queue];
+        current_avail <= held_avail[launch_queue];
+        current_error <= held_error[launch_queue];
       end
 
-      if ((fresh_beat || fresh_load) && source_held) begin
+      if (((fresh_beat || fresh_load) && source_held) || window_held) begin
         held_valid[launch_queue] <= 1'b0;
       end
-      if (end_hold) begin
+      if (spare_held) begin
+        held_valid[launch_head.queue_id] <= 1'b0;
+      end
+      if (end_hold && !keep_line) begin
         held_valid[launch_queue] <= 1'b1;
         held_index[launch_queue] <= end_index;
         held_start[launch_queue] <= end_start;
@@ -364,8 +524,10 @@ module rpe_fill_unpacker
   end
 
   // rotate stage control
-  logic                         read_done;
+  logic                         line_load;
+  logic                         load_sel;
   logic                         stage_from_read;
+  logic                         stage_sel;
   logic [2:0]                   stage_a_start;
   logic [3:0]                   stage_a_dwords;
   logic [DWORDS_PER_LINE-1:0]   stage_a_mask;
@@ -380,18 +542,22 @@ module rpe_fill_unpacker
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_done <= 1'b0;
+      line_load <= 1'b0;
+      load_sel <= 1'b0;
       stage_valid <= 1'b0;
       stage_from_read <= 1'b0;
+      stage_sel <= 1'b0;
       stage_a_start <= '0;
       stage_a_dwords <= '0;
       stage_a_mask <= '0;
       stage_mask <= '0;
       stage_beat <= '0;
     end else begin
-      read_done <= read_enable;
+      line_load <= beat_read || spare_copy;
+      load_sel <= beat_read ? window_sel : !window_sel;
       stage_valid <= beat;
       stage_from_read <= fresh_beat;
+      stage_sel <= window_sel;
       stage_a_start <= a_start;
       stage_a_dwords <= a_dwords;
       stage_a_mask <= lane_mask(a_dwords);
@@ -404,29 +570,40 @@ module rpe_fill_unpacker
     end
   end
 
-  // window
-  logic                 window_clock;
-  logic [LINE_BITS-1:0] window;
+  // line registers
+  // A read line lands in the register chosen in the cycle of the read, so a swap in that cycle
+  // still leaves the line where the beat or the copy expects it.
+  logic [LINE_BITS-1:0] stored [2];
 
-  rpe_clock_gate u_window_gate (
-    .clk        (clk),
-    .enable     (reset || read_done),
-    .test_enable(scan_en),
-    .gated_clk  (window_clock)
-  );
+  for (genvar r = 0; r < 2; r++) begin : line_reg
+    logic                 line_clock;
+    logic [LINE_BITS-1:0] data;
 
-  always_ff @(posedge window_clock) begin
-    window <= read_data;
+    rpe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (reset || (line_load && load_sel == 1'(r))),
+      .test_enable(scan_en),
+      .gated_clk  (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      data <= read_data;
+    end
+
+    assign stored[r] = data;
   end
 
   // rotate
   // The read data arrives late from the staging column, so the rotate is only a lane select, two
-  // dword shifters, an OR and the lane masks; every select was decided a cycle earlier.
+  // dword shifters, an OR and the lane masks; every select was decided a cycle earlier, and the
+  // window is picked from flops before the read data arrives.
+  logic [LINE_BITS-1:0] window;
   logic [LINE_BITS-1:0] a_line;
   logic [LINE_BITS-1:0] a_rotated;
   logic [LINE_BITS-1:0] b_rotated;
   logic [LINE_BITS-1:0] beat_data;
 
+  assign window = stored[stage_sel];
   assign a_line = stage_from_read ? read_data : window;
   assign a_rotated = a_line >> {stage_a_start, 5'd0};
   assign b_rotated = read_data << {stage_a_dwords, 5'd0};
@@ -438,72 +615,70 @@ module rpe_fill_unpacker
   end
 
   // output queue
+  // A ring of three entries, so fill_ready moves only the read pointer and the
+  // count. A shifting queue put fill_ready on the load enables of 768 data
+  // flops, 92 ps over the west port budget after global route.
   logic [LINE_BITS-1:0] out_data [3];
   beat_t                out_beat [3];
+  logic [1:0]           out_write_ptr;
+  logic [1:0]           out_read_ptr;
   logic                 pop;
-  logic [2:0]           out_shift;
-  logic [2:0]           out_land;
 
-  assign pop = out_valid[0] && fill_ready;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      if (pop) begin
-        out_shift[i] = i < 2 && out_valid[(i + 1) % 3];
-        out_land[i] = stage_valid && out_valid[i] && !(i < 2 && out_valid[(i + 1) % 3]);
-      end else begin
-        out_shift[i] = 1'b0;
-        out_land[i] = stage_valid && !out_valid[i] && (i == 0 || out_valid[(i + 2) % 3]);
-      end
-    end
-  end
+  assign pop = out_count != 2'd0 && fill_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= '0;
-      for (int i = 0; i < 3; i++) begin
-        out_beat[i] <= '0;
-      end
+      out_count <= '0;
+      out_write_ptr <= '0;
+      out_read_ptr <= '0;
     end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (out_shift[i]) begin
-          out_valid[i] <= 1'b1;
-          out_beat[i] <= out_beat[(i + 1) % 3];
-        end else if (out_land[i]) begin
-          out_valid[i] <= 1'b1;
-          out_beat[i] <= stage_beat;
-        end else if (pop) begin
-          out_valid[i] <= 1'b0;
-        end
+      out_count <= out_count + 2'(stage_valid) - 2'(pop);
+      if (stage_valid) begin
+        out_write_ptr <= out_write_ptr == 2'd2 ? 2'd0 : out_write_ptr + 2'd1;
+      end
+      if (pop) begin
+        out_read_ptr <= out_read_ptr == 2'd2 ? 2'd0 : out_read_ptr + 2'd1;
       end
     end
   end
 
   for (genvar i = 0; i < 3; i++) begin : out_entry
-    logic out_clock;
+    logic                 out_clock;
+    logic                 load;
+    beat_t                entry_beat;
+    logic [LINE_BITS-1:0] data;
+
+    assign load = stage_valid && out_write_ptr == 2'(i);
 
     rpe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (reset || out_shift[i] || out_land[i]),
+      .enable     (reset || load),
       .test_enable(scan_en),
       .gated_clk  (out_clock)
     );
 
-    logic [LINE_BITS-1:0] data;
-
     always_ff @(posedge out_clock) begin
-      data <= out_shift[i] ? out_data[(i + 1) % 3] : beat_data;
+      if (reset) begin
+        entry_beat <= '0;
+      end else begin
+        entry_beat <= stage_beat;
+      end
     end
 
+    always_ff @(posedge out_clock) begin
+      data <= beat_data;
+    end
+
+    assign out_beat[i] = entry_beat;
     assign out_data[i] = data;
   end
 
-  assign fill_valid = out_valid[0];
-  assign fill_queue = out_beat[0].queue_id;
-  assign fill_tag = out_beat[0].tag;
-  assign fill_last = out_beat[0].last;
-  assign fill_error = out_beat[0].error;
-  assign fill_dwords = out_beat[0].dwords;
-  assign fill_data = out_data[0];
+  assign fill_valid = out_count != 2'd0;
+  assign fill_queue = out_beat[out_read_ptr].queue_id;
+  assign fill_tag = out_beat[out_read_ptr].tag;
+  assign fill_last = out_beat[out_read_ptr].last;
+  assign fill_error = out_beat[out_read_ptr].error;
+  assign fill_dwords = out_beat[out_read_ptr].dwords;
+  assign fill_data = out_data[out_read_ptr];
 
 endmodule

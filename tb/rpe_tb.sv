@@ -58,6 +58,7 @@ package rpe_tb_pkg;
   // not at all when the response is an error, so a read that passes an outstanding write sees old data.
   class rpe_axi_memory;
     int aw_ready_percent;
+    int aw_wait;
     int w_ready_percent;
     int ar_ready_percent;
     int b_latency_min;
@@ -92,6 +93,7 @@ package rpe_tb_pkg;
     logic [255:0] early_data[$];
     logic [31:0]  early_strobe[$];
     int           b_index = 0;
+    int           aw_waited = 0;
     int           r_beat = 0;
     int           r_gap = 0;
     longint       b_errors_sent = 0;
@@ -112,6 +114,7 @@ package rpe_tb_pkg;
     function new(bit [63:0] seed);
       random = new(seed);
       aw_ready_percent = 100;
+      aw_wait = 0;
       w_ready_percent = 100;
       ar_ready_percent = 100;
       b_latency_min = 20;
@@ -147,6 +150,7 @@ package rpe_tb_pkg;
       early_data.delete();
       early_strobe.delete();
       b_index = 0;
+      aw_waited = 0;
       r_beat = 0;
       r_gap = 0;
       awready = 1'b0;
@@ -261,7 +265,9 @@ package rpe_tb_pkg;
         if (random.chance(r_gap_percent)) r_gap = random.range(1, r_gap_max);
       end
 
-      awready = random.chance(aw_ready_percent);
+      // With aw_wait set, AWREADY rises only after AWVALID has been high for that many cycles.
+      aw_waited = (awvalid && !awready) ? aw_waited + 1 : 0;
+      awready = (aw_wait > 0) ? aw_waited >= aw_wait : random.chance(aw_ready_percent);
       wready = random.chance(w_ready_percent);
       arready = random.chance(ar_ready_percent);
 
@@ -390,13 +396,14 @@ module rpe_tb;
   logic         apb_pslverr;
   logic         apb_irq;
   logic [7:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   rpe dut (
     .clk         (clk),
     .pclk        (pclk),
     .rst_n       (rst_n),
     .presetn     (presetn),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (8'h00),
     .scan_out    (scan_out),
@@ -542,6 +549,7 @@ module rpe_tb;
   longint        last_fill_cycle = -1;
   longint        r_total = 0;
   longint        memory_wait_cycles = 0;
+  longint        spill_wait_cycles = 0;
 
   // previous edge
   bit            last_awvalid = 1'b0;
@@ -637,14 +645,20 @@ module rpe_tb;
     bit fill_handshake;
     bit fill_new;
     bit falling;
+    bit in_reset;
+    bit out_of_reset;
 
     cycle++;
     model.cycle = cycle;
     core_samples = {core_samples[2:0], rst_n};
     falling = !core_samples[0] && core_samples[1];
 
+    // The synchronizer delays the reset by two or three edges. In test mode the pin acts at the next edge.
+    in_reset = test_mode ? !core_samples[1] : !core_samples[2] && !core_samples[3];
+    out_of_reset = test_mode ? core_samples[1] : core_samples[2] && core_samples[3];
+
     // core in reset
-    if (!core_samples[2] && !core_samples[3]) begin
+    if (in_reset) begin
       core_reset_seen = 1'b1;
       if (spill_ready) fail("spill_ready high while the core is in reset");
       if (launch_ready) fail("launch_ready high while the core is in reset");
@@ -653,7 +667,7 @@ module rpe_tb;
       if (fill_valid) fail("fill_valid high while the core is in reset");
       if (axi_awvalid || axi_wvalid || axi_arvalid) fail("AXI valid high while the core is in reset");
     end
-    if (core_reset_seen && core_samples[2] && core_samples[3] && !axi_bready)
+    if (core_reset_seen && out_of_reset && !axi_bready)
       fail("axi_bready low while the core is out of reset");
     core_active = core_reset_seen && core_samples[0];
 
@@ -676,6 +690,7 @@ module rpe_tb;
         r_total++;
       end
       if (axi_rready && !axi_rvalid && memory.reads.size() > 0) memory_wait_cycles++;
+      if (spill_valid && !spill_ready) spill_wait_cycles++;
 
       // west ports
       if (spill_handshake) begin
@@ -908,7 +923,7 @@ module rpe_tb;
   always @(posedge pclk) begin
     apb_samples = {apb_samples[2:0], presetn};
     if (!apb_samples[0] && apb_samples[1]) $display("cycle %0d: presetn low", cycle);
-    if (!apb_samples[2] && !apb_samples[3]) begin
+    if (test_mode ? !apb_samples[1] : !apb_samples[2] && !apb_samples[3]) begin
       apb_reset_seen = 1'b1;
       if (apb_pready) fail("apb_pready high while the APB side is in reset");
       if (apb_irq) fail("apb_irq high while the APB side is in reset");
@@ -1170,6 +1185,7 @@ module rpe_tb;
 
   function automatic void memory_defaults();
     memory.aw_ready_percent = 100;
+    memory.aw_wait = 0;
     memory.w_ready_percent = 100;
     memory.ar_ready_percent = 100;
     memory.b_latency_min = 20;
@@ -1228,6 +1244,10 @@ module rpe_tb;
              first_fill_cycle, last_spill_cycle, spill_total - spill_before_first_fill, fill_at_last_spill);
     $display("FIGURE spill_beats_per_cycle %s", rate(spill_total - spill_before_first_fill, window));
     $display("FIGURE fill_beats_per_cycle %s", rate(fill_at_last_spill, window));
+    if (spill_total - spill_before_first_fill < window)
+      fail($sformatf("workload: spill port lost %0d cycles in the window", window - (spill_total - spill_before_first_fill)));
+    if (fill_at_last_spill < window)
+      fail($sformatf("workload: fill port lost %0d cycles in the window", window - fill_at_last_spill));
     check_counters();
   endtask
 
@@ -1410,6 +1430,28 @@ module rpe_tb;
     wait_drained();
     memory.r_gap_percent = 0;
 
+    // a queue's next launch after the fill port has gone idle
+    // The first launch of each pair usually ends inside a line, which then waits in fill staging
+    // until the second launch of the queue arrives.
+    for (int q = 0; q < 4; q++) void'(spill(q, 100));
+    wait_spill_idle();
+    wait_cycles(300);
+    begin
+      int launched[4] = '{0, 0, 0, 0};
+      for (int pair = 0; pair < 16; pair++) begin
+        int q = pair % 4;
+        for (int i = 0; i < 2; i++) begin
+          int count = random.range(1, 12);
+          launch(q, count);
+          launched[q] += count;
+          while (launch_jobs.size() > 0 || launch_valid || model.launches.size() > 0) @(posedge clk);
+          wait_cycles(20);
+        end
+      end
+      for (int q = 0; q < 4; q++) launch(q, 100 - launched[q]);
+    end
+    wait_drained();
+
     // one 63-dword record per launch
     memory.r_latency_min = 1;
     memory.r_latency_max = 1;
@@ -1541,6 +1583,28 @@ module rpe_tb;
     end
     launch(1, 69 * PAGE_DWORDS / 8);
     wait_drained();
+    check_counters();
+
+    // every slot closed under a waiting launch, AW slow
+    // A launch waits ahead of 66 pages of each queue in turn. The spill port gets a beat in about two
+    // cycles of three, every AW waits 12 cycles for AWREADY and B follows within 8 cycles, so the reads
+    // catch up with the spill and every ring slot holds a closed page that the waiting launch needs
+    // before its AW has been taken. Its read must still wait for that write and its B response.
+    spill_gap_percent = 33;
+    memory.aw_wait = 12;
+    memory.b_latency_min = 4;
+    memory.b_latency_max = 8;
+    memory.r_latency_min = 2;
+    memory.r_latency_max = 6;
+    for (int q = 0; q < 4; q++) begin
+      set_ring(q, ring_base(q, 4), 64);
+      set_record_size(q, 8);
+      launch(q, 66 * PAGE_DWORDS / 8);
+      void'(spill(q, 66 * PAGE_DWORDS / 8));
+      wait_drained();
+    end
+    spill_gap_percent = 0;
+    memory.aw_wait = 0;
     check_counters();
   endtask
 
@@ -1906,6 +1970,38 @@ module rpe_tb;
     $display("full rings: the queue fabric moved to a waiting launch's queue %0d times", fabric_switches);
     if (fabric_switches < 4) fail($sformatf("full-ring case reordered the spill port only %0d times", fabric_switches));
     check_counters();
+    write_stall(sizes);
+  endtask
+
+  // AW and W held low
+  // Queue 3 opens a page first, which stays open while the pool fills, so its lines sit low in the
+  // spill staging pool. A launch then closes a short page of queue 0, and two pages of each other
+  // queue follow, more than the pool holds. The spill port must stop while the pool is full, and the
+  // launch must wait for the write of its page although that page is closed long before its AW.
+  task automatic write_stall(int sizes[4]);
+    longint waits_before;
+    int job;
+    for (int q = 0; q < 4; q++) set_ring(q, ring_base(q, 2), 64);
+    memory_defaults();
+    fill_ready_percent = 100;
+    fill_stall_percent = 0;
+    memory.aw_ready_percent = 0;
+    memory.w_ready_percent = 0;
+    void'(spill(3, (3 * LINE_DWORDS + sizes[3] - 1) / sizes[3]));
+    job = spill(0, 3);
+    launch(0, 3, job, 0);
+    for (int q = 1; q < 4; q++) void'(spill(q, 2 * PAGE_DWORDS / sizes[q] + 1));
+    waits_before = spill_wait_cycles;
+    for (int waited = 0; waited < 3000 && spill_wait_cycles - waits_before < 300; waited++) @(posedge clk);
+    $display("AW and W stalled: the spill port waited %0d cycles with spill staging full", spill_wait_cycles - waits_before);
+    if (spill_wait_cycles - waits_before < 300)
+      fail($sformatf("spill port waited only %0d cycles while AW and W were stalled with more pages than spill staging holds",
+                     spill_wait_cycles - waits_before));
+    memory.aw_ready_percent = 100;
+    memory.w_ready_percent = 100;
+    stop_traffic();
+    wait_drained();
+    check_counters();
   endtask
 
   // resets
@@ -2022,6 +2118,29 @@ module rpe_tb;
     policy_enabled = 1'b0;
   endtask
 
+  // With test_mode high the pin drives the core reset directly, so the first clk edge with rst_n low
+  // already clears the readies. Through the synchronizer they would stay up for two more edges.
+  task automatic scan_mode_core_reset();
+    wait_ready();
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    if (!spill_ready || !launch_ready || !axi_bready) fail("test_mode alone dropped a ready output");
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (spill_ready || launch_ready || axi_bready)
+      fail("a ready output still high one clk edge after rst_n fell with test_mode high");
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (!axi_bready) fail("axi_bready low one clk edge after rst_n rose with test_mode high");
+    repeat (3) @(negedge clk);
+    test_mode = 1'b0;
+    wait_ready();
+    $display("rst_n with test_mode high: readies low after one clk edge, back after %0d cycles", cycle - core_reset_cycle);
+    for (int q = 0; q < 4; q++) check_config(q);
+  endtask
+
   // core reset alone
   task automatic test_reset_core();
     int sizes[4] = '{5, 9, 17, 2};
@@ -2081,6 +2200,35 @@ module rpe_tb;
     fill_ready_percent = 100;
     sweep_crossing(0);
     check_counters();
+    scan_mode_core_reset();
+    small_traffic();
+    check_counters();
+  endtask
+
+  // With test_mode high presetn clears apb_irq at the first pclk edge. The core keeps the status and
+  // the enable, so the interrupt comes back once the APB side has left reset.
+  task automatic scan_mode_apb_reset();
+    int job;
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    job = spill(1, 4, 1);
+    launch(1, 4, job, 20);
+    wait_drained();
+    wait_cycles(100);
+    if (!apb_irq) fail("apb_irq low after a framing error with the interrupt enabled");
+    @(negedge pclk);
+    test_mode = 1'b1;
+    @(negedge pclk);
+    if (!apb_irq) fail("test_mode alone dropped apb_irq");
+    presetn = 1'b0;
+    @(negedge pclk);
+    if (apb_irq) fail("apb_irq still high one pclk edge after presetn fell with test_mode high");
+    presetn = 1'b1;
+    repeat (3) @(negedge pclk);
+    test_mode = 1'b0;
+    apb_expect(REG_IRQ_ENABLE, 32'h7);
+    apb_expect(REG_IRQ_STATUS, 32'(model.status));
+    repeat (8) @(negedge pclk);
+    if (!apb_irq) fail("apb_irq low after presetn alone, with the core still holding the status and the enable");
   endtask
 
   // APB reset alone
@@ -2129,6 +2277,8 @@ module rpe_tb;
     check_counters();
     memory_defaults();
     sweep_crossing(1);
+    check_counters();
+    scan_mode_apb_reset();
     check_counters();
   endtask
 
