@@ -34,7 +34,7 @@ $(BUILD) $(LIB_DIR):
 lib: $(MACRO_LIBS)
 
 $(LIB_DIR)/lib.hash: FORCE | $(LIB_DIR)
-	@$(STAMP) $@ flow/scripts/macro_liberty.tcl $(KIT)
+	@$(STAMP) $@ flow/scripts/macro_liberty.tcl FLOW_HOME=$(FLOW_HOME)
 
 $(MACRO_LIBS) &: $(LIB_DIR)/lib.hash
 	tclsh flow/scripts/macro_liberty.tcl $(LIB_DIR) $(MACROS)
@@ -90,11 +90,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 grt: $(BUILD)/grt.odb
 
 $(BUILD)/grt.hash: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/cts.odb flow/rpe/global_route.tcl $(STAGE_SCRIPTS) $(KIT)
+	@$(STAMP) $@ $(BUILD)/cts.odb flow/rpe/global_route.tcl flow/rpe/shift_hold.tcl flow/rpe/rpe_shift.sdc \
+		$(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(OPENROAD) -log $(BUILD)/grt.log flow/rpe/global_route.tcl > /dev/null || { tail -20 $(BUILD)/grt.log; exit 1; }
 	cat $(BUILD)/grt.rpt
+	$(OPENROAD) -log $(BUILD)/grt_shift.log flow/rpe/shift_hold.tcl > /dev/null || { tail -20 $(BUILD)/grt_shift.log; exit 1; }
+	cat $(BUILD)/grt_shift.rpt
 
 # detailed route
 route: $(BUILD)/route.odb

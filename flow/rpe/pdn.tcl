@@ -36,9 +36,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 # and its default M8 to M9 arrays break the wire rules in the GDS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
+# The macro grids reach 1 um into the 2 um placement halo. With the full halo
+# the core's M5 straps stopped half a micron above the first row beside a
+# macro, whose rails then fed a clock buffer over 20 um of M1 and M2 (20.7 mV).
+set grid_halo [expr {$macro_halo - 1.0}]
+
 # Staging banks draw most of the current, so M5 and M6 are twice as dense over
 # them. M6 there stays under 30% of the tracks for the two read buses.
-define_pdn_grid -name staging -macro -cells $staging_macro -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+define_pdn_grid -name staging -macro -cells $staging_macro -halo [lrepeat 4 $grid_halo] -voltage_domains CORE
 add_pdn_stripe -grid staging -layer M5 -width $m5_strap_width -spacing [expr {$m5_column_strap_pitch / 2 - $m5_strap_width}] \
     -pitch $m5_column_strap_pitch -offset 0.3
 add_pdn_stripe -grid staging -layer M6 -width $m6_strap_width -spacing [expr {$m6_column_strap_pitch / 2 - $m6_strap_width}] \
@@ -48,7 +53,7 @@ add_pdn_connect -grid staging -layers {M5 M6}
 add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # tables
-define_pdn_grid -name tables -macro -cells [list $descriptor_macro $launch_macro] -halo [lrepeat 4 $macro_halo] \
+define_pdn_grid -name tables -macro -cells [list $descriptor_macro $launch_macro] -halo [lrepeat 4 $grid_halo] \
     -voltage_domains CORE
 add_pdn_stripe -grid tables -layer M5 -width $m5_strap_width -spacing [expr {$m5_column_strap_pitch / 2 - $m5_strap_width}] \
     -pitch $m5_column_strap_pitch -offset 0.3

@@ -14,6 +14,13 @@ set_dont_use $dont_use_cells
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
+# One tie cell for each constant pin, since a shared tie cell reached 139 pins
+# across the block with a 6 ns slew.
+foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # buffer_ports leaves out inputs held by case analysis
 foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell $buffer_cell -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] \
@@ -25,6 +32,11 @@ global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
 # chains follow the placement
 scan_stitch
+foreach chain {0 1 2 3 4 5 6 7} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+        -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
 check_constraints $build_dir/place_constraints.rpt {scan_in*}
 
 # electrical repair

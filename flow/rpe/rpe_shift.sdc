@@ -45,6 +45,12 @@ set_input_delay {*}$core_clock -min 0 $test_inputs
 set_input_delay {*}$apb_clock -max 2250 -add_delay $test_inputs
 set_input_delay {*}$apb_clock -min 0 -add_delay $test_inputs
 
+# Each test control is timed to every flop against the clock of that flop. The
+# copy launched by the other clock would otherwise fall under the one-cycle
+# crossing bound below, which is meant for the handshake registers only.
+set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+
 # Functional ports keep their functional delays against the shift clocks.
 set west_inputs [get_ports -filter "direction == input" {spill_* fill_* launch_*}]
 set west_outputs [get_ports -filter "direction == output" {spill_* fill_* launch_*}]
