@@ -340,6 +340,11 @@ module rpe_desc_mgr
   // A launch's records are taken off a cycle after it becomes the head, so the walk's first
   // waiting cycle does not look at the backlog.
   logic [3:0][15:0]             backlog;
+  logic [3:0]                   backlog_top;
+
+  for (genvar i = 0; i < QUEUES; i++) begin : backlog_bit
+    assign backlog_top[i] = backlog[i][15];
+  end
   logic                         claim_valid;
   logic [1:0]                   claim_queue;
   logic [LAUNCH_COUNT_BITS-1:0] claim_count_m1;
@@ -374,11 +379,14 @@ module rpe_desc_mgr
 
   // walk data
   logic [1:0]                q;
+  logic [PAGE_ADDR_BITS-1:0] walk_ring_base;
   logic [SLOT_BITS-1:0]      slot;
   logic [8:0]                offset;
   logic                      cursor_ready;
   logic                      size_changed;
   logic [1:0]                size_wait;
+
+  assign walk_ring_base = cfg_ring_base[q];
 
   assign q = head_queue;
   assign slot = read_slot[q];
@@ -738,8 +746,8 @@ module rpe_desc_mgr
         // the page address is ring base + slot, added over two cycles
         WALK_COUNT: begin
           page_dwords <= desc_read_data[8:0];
-          addr_low <= {1'b0, cfg_ring_base[q][5:0]} + {1'b0, slot};
-          addr_high <= cfg_ring_base[q][PAGE_ADDR_BITS-1:6];
+          addr_low <= {1'b0, walk_ring_base[5:0]} + {1'b0, slot};
+          addr_high <= walk_ring_base[PAGE_ADDR_BITS-1:6];
           walk <= WALK_PLAN;
         end
 
@@ -876,7 +884,7 @@ module rpe_desc_mgr
       for (int i = 0; i < QUEUES; i++) begin
         close_request[i] <= (page_open_flag[i] && page_asked[i] && asked_received[i])
                          || (walk == WALK_WAIT && !claim_valid && q == 2'(i) && prefix[i] == 3'd0
-                             && queue_cursor_state[i] == DESC_OPEN && !backlog[i][15]);
+                             && queue_cursor_state[i] == DESC_OPEN && !backlog_top[i]);
       end
     end
   end
