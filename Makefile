@@ -196,7 +196,7 @@ $(BUILD)/ir_early.rpt: $(BUILD)/ir_early.hash
 	cat $@
 
 signoff-function: $(MACRO_LIBS)
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 model:
 	bash model/run.sh

@@ -205,12 +205,12 @@ second).
        last line, can read a slot that was already released.
      - serious
      - The partly used last line of a launch stays in fill staging for the
-       queue's next launch. No line is read twice, but one-record launches
-       still lose about two cycles at each launch switch in fill staging and
-       the unpacker (0.820 beats per cycle with 63-dword records), so the
-       rate half of this case is open.
-     - latency run with one-record launches (fails on the rate), workload
-       run, which checks that no line is read twice
+       queue's next launch, so no line is read twice. The fill planner and the
+       descriptor walk prepare the next launch while the current one is read,
+       and the unpacker keeps a second window register, so one-record
+       launches of 63 dwords run at one beat per cycle.
+     - latency run with one-record launches (320 beats in 320 cycles),
+       workload run, which checks that no line is read twice
    * - R6
      - Pages of whole records left 60-dword records at 240 dwords a page,
        so full write rate at a B latency of 1,023 cycles needed 35 tracker

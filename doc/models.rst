@@ -356,3 +356,9 @@ What the models leave out
 * Pages of three records. One run of the pipeline model at that size had
   10.3 million states, found no error and took 336 seconds, which is over the
   limit, so ``make model`` keeps two.
+* The cycle between an AW and the WRITING state. The pipeline model makes a
+  page WRITING in the cycle its AW issues, while the RTL registers the AW and
+  changes the state one cycle later, to keep ``axi_awready`` off the 256
+  descriptor states. A read can only be issued for a WRITING page, so the
+  extra cycle only delays reads, and the tracker entry is still allocated in
+  the AW cycle. The model has not been run again with that cycle.

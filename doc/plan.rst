@@ -384,10 +384,18 @@ A record that starts near the end of line k needs line k+1 for its first beat.
 With back-to-back R beats that beat leaves in cycle 5, counted from line k's
 handshake. If line k+1 has not arrived by then, the head of the record leaves
 alone as a partial beat and the rest follows, so a gap in RVALID never breaks
-the bound. We keep only the previous line in the window register. The newest
-line goes from the staging read port straight into the rotate, because holding
-it for another cycle would put a straddling head at cycle 6, or at cycle 7
-after a one-cycle gap on R. There is no bypass around the staging macros.
+the bound. The window holds only the previous line. The newest line goes from
+the staging read port straight into the rotate, because holding it for another
+cycle would put a straddling head at cycle 6, or at cycle 7 after a one-cycle
+gap on R. There is no bypass around the staging macros.
+
+The unpacker has two window registers that take turns. One is the window, and
+the other keeps the partly used last line of an earlier launch of another
+queue, copied in a cycle in which no beat reads staging. The line that ends a
+launch can be kept by swapping the two, so a launch switch costs no cycle. The
+fill planner and the descriptor walk also prepare the next launch while the
+current one is read, and a launch of one 63-dword record then takes eight fill
+beats in eight cycles.
 
 Cycle 3 is the long one.
 
@@ -525,6 +533,12 @@ The trial estimate sets the first outline.
 At a height of 1.2 times the width this is a core of about 120 um by 145 um.
 The outline is fixed from the measured area at RTL freeze, at 54% exactly,
 with the same aspect ratio.
+
+The RTL is frozen at ``TRACKER_DEPTH`` = 16. Synthesis gives 67,991 cells,
+which is 9,543 um2 of cells with scan flops, about 70 um2 of taps and 3,311 um2
+of macros. At 54% the core is 141.210 um wide and 169.560 um high, and the die
+144.882 um by 173.880 um. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Data enters and leaves on opposite edges, so the block is cut into vertical
 bands from west to east. The widths below are for the 120 um estimate.
