@@ -64,9 +64,19 @@ last commit before them.
      - see below
      - not routed
      - not read
+   * - first routed layout, whole sign-off
+     - ``5822995``
+     - GDS, sign-off
+     - -51.0 (sign-off -51.6)
+     - -5.74
+     - +0.8
+     - none
+     - 0 router markers, DRC clean beyond the stock markers
+     - 10,135 um2 cells, 57.14%
 
 Records:
 
 * Trial synthesis and the tracker depth (trial_synthesis.rst).
 * Testbench throughput and the fill latency (bench.rst).
 * Placement, the early IR estimate and the clock tree trial (placement.rst).
+* The first routed layout and its whole sign-off run (first_full_pass.rst).

@@ -94,3 +94,58 @@ Still open: the one-record launch rate and the workload's fill goal, both in
 the pending list. Mutants cannot run while a run fails with no mutant on.
 The last mutant score, on the RTL before the fill timing fixes, was 22 of 30
 over all modules (85% needed) and 18 of 20 in control logic.
+
+Launch look-ahead
+=================
+
+Each launch switch cost three cycles: two in the fill planner, which worked
+out the next launch only after the current one ended, and one in the unpacker,
+which loaded a held line into its window. The descriptor walk was also slow
+for this case, at about 9.7 cycles per launch against 8 fill beats. The
+planner and the walk now prepare the next launch while the current one is
+read, and the unpacker has a second window register that holds another
+queue's line or swaps in the line that ended the last launch. The bench now
+also fails when the workload loses a fill or spill cycle in its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - workload fill beats per cycle
+     - 0.998
+     - 1.000 (4,693 beats in 4,693 cycles)
+   * - one-record launches, fill beats per cycle
+     - 0.820
+     - 1.000 (320 beats in 320 cycles)
+   * - worst fill latency, cycles
+     - 6
+     - 6 (1,576 R beats)
+   * - line coverage, all runs
+     - not measured
+     - 99.88%
+   * - branch coverage, all runs
+     - not measured
+     - 99.36%
+
+While working on the planner we also found that the head beat cut off by a
+split grant was never counted in the R acceptance horizon. Under a consumer
+stall that gave a fill latency of 7 cycles on the old RTL with ``+seed=55``.
+The grant now adds that cycle.
+
+A sweep of seeds 1 to 70, run outside sign-off, which uses seed 1 (and seed 2
+for back-pressure), found three weaknesses that are still open:
+
+* workload, seed 57: one fill cycle is lost where the spare window held
+  another queue's line.
+* fullpage, seeds 21, 33, 34, 36 and 57: the spill side loses cycles. The RTL
+  before the look-ahead failed on a similar set (21, 32, 33, 34, 57 and 62).
+* backpressure, seed 59: deadlock. A beat of queue 2 is taken at the spill
+  port and waits in the packer behind a beat of queue 3, whose ring is full.
+  Queue 3's pages can be read only by its launch, which comes after the
+  launch of queue 2, and that launch needs the waiting record. The ordering
+  rule for launches in Pitohui-RPE interface takes a record as received once
+  the port has taken it, so either the packer must not take a beat behind a
+  held one or the rule must change. The RTL before the look-ahead passed this
+  seed by timing only.
