@@ -534,10 +534,10 @@ At a height of 1.2 times the width this is a core of about 120 um by 145 um.
 The outline is fixed from the measured area at RTL freeze, at 54% exactly,
 with the same aspect ratio.
 
-The RTL is frozen at ``TRACKER_DEPTH`` = 16. Synthesis gives 67,991 cells,
-which is 9,543 um2 of cells with scan flops, about 70 um2 of taps and 3,311 um2
-of macros. At 54% the core is 141.210 um wide and 169.560 um high, and the die
-144.882 um by 173.880 um. A later RTL change needs a reason from a report, a
+The RTL is frozen at ``TRACKER_DEPTH`` = 16. Synthesis gives 68,208 cells,
+which is 9,549 um2 of cells with scan flops, about 70 um2 of taps and 3,311 um2
+of macros. At 54% the core is 141.264 um wide and 169.560 um high, and the die
+144.936 um by 173.880 um. A later RTL change needs a reason from a report, a
 review or a failing test.
 
 Data enters and leaves on opposite edges, so the block is cut into vertical
