@@ -27,7 +27,7 @@ Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same 
 | outline | height 1.2 x width at 54% | core 141.264 x 169.560 um (ratio 1.2003), 54.0% of the frozen RTL's area | frozen |
 | power | peak about 55 mW | 49.0 mW on the workload (macros 31.5 mW) | recorded |
 | coverage | 90% of lines and branches | 99.88% lines, 99.36% branches (bench of `7cccd6b`) | met |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 and 18 of 20 on the frozen RTL; the five survivors change no port in any run | **open** by one mutant |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 and 18 of 20 on the frozen RTL; three survivors cannot change a port, and probes of the other two found no difference at the ports | **open** by one mutant |
 
 Open items, each with its figure, are in signoff/pending. The sign-off command has not given SIGNOFF PASS at any level. The four-state reset simulation (`make xcheck`) cannot run, because Icarus 13 stops with an internal assertion while it elaborates fill staging. A seed sweep outside sign-off found a deadlock with back-pressure at seed 59 and lost cycles at a few other seeds (runs/bench.rst).
 
