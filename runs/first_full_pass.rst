@@ -142,6 +142,35 @@ on the floorplan of the current RTL the M5 straps then put a via on that rail
 every 5.4 um (x = 53.38, 58.78, 64.18 and 69.58 um). The whole drop has not
 been measured again.
 
+Own checks
+==========
+
+The project's own checks (``make own-checks`` with ``FINAL`` pointing at a
+copy of this layout) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-sim``
+     - SCAN PASS: chains 0 to 6 on ``clk`` of 1,649 or 1,650 flops, chain 7
+       on ``pclk`` of 300, every length and polarity as traced
+   * - ``slvt-share``
+     - 4,391 SLVT of 73,905 cells, 5.9%
+   * - ``check-outline``
+     - core 140.670 x 168.750 um, ratio 1.1996, 53.46% of the synthesized
+       area (this layout predates the outline at freeze)
+   * - ``clock-tree``
+     - ``clk`` insertion 280 / 338 / 391 ps (min / mean / max) at SS and
+       162 / 199 / 232 ps at FF; ``pclk`` 201 / 204 / 208 ps at SS; worst
+       clock pin slew 50.3 ps at SS
+   * - ``ir-scaled``
+     - FAIL: VDD 25.9 mV (4.11%) at 1.25 x, VSS 12.1 mV (1.92%), bar 18.9 mV
+   * - ``xcheck``
+     - cannot run: Icarus 13 stops with an internal assertion while it
+       elaborates ``rpe_fill_staging``
+
 Not run
 =======
 
