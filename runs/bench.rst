@@ -149,3 +149,7 @@ for back-pressure), found three weaknesses that are still open:
   the port has taken it, so either the packer must not take a beat behind a
   held one or the rule must change. The RTL before the look-ahead passed this
   seed by timing only.
+* one-record launches mixing all four queues, R after one cycle and no memory
+  waits (a trial outside the bench): the fill port loses 40 to 80 cycles at
+  queue switches in each mix, for example 224 beats in 264 cycles at seed 3.
+  The look-ahead removes the switch cost only between launches of one queue.

@@ -84,8 +84,8 @@ stale, and have been removed. The misses:
    * - slack, setup shift SS
      - -3.58 ns, ``scan_en`` to ``u_spill_packer.tail_write_data[20]``
      - the copy of ``scan_en`` launched by ``pclk`` fell under the one-cycle
-       ``pclk`` to ``clk`` bound; the shift SDC now times each test control
-       only against its own flop's clock
+       ``pclk`` to ``clk`` bound meant for the handshake; the shift SDC now
+       gives that copy one shift cycle (10 ns) and no hold check
    * - slack, hold shift FF
      - -41.7 ps (-56.1 ps at SS) from ``scan_in`` to each chain's first flop
      - functional mode never times those paths; a hold repair in shift mode

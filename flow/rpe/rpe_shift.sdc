@@ -47,9 +47,11 @@ set_input_delay {*}$apb_clock -min 0 -add_delay $test_inputs
 
 # Each test control is timed to every flop against the clock of that flop. The
 # copy launched by the other clock would otherwise fall under the one-cycle
-# crossing bound below, which is meant for the handshake registers only.
-set_false_path -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+# functional crossing bound below, so it gets one shift cycle and no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -through $test_inputs -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
 
 # Functional ports keep their functional delays against the shift clocks.
 set west_inputs [get_ports -filter "direction == input" {spill_* fill_* launch_*}]

@@ -29,7 +29,7 @@ Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same 
 | coverage | 90% of lines and branches | 99.88% lines, 99.36% branches (bench of `7cccd6b`) | met |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 and 18 of 20 on the frozen RTL; three survivors cannot change a port, and probes of the other two found no difference at the ports | **open** by one mutant |
 
-Open items, each with its figure, are in signoff/pending. The sign-off command has not given SIGNOFF PASS at any level. The four-state reset simulation (`make xcheck`) cannot run, because Icarus 13 stops with an internal assertion while it elaborates fill staging. A seed sweep outside sign-off found a deadlock with back-pressure at seed 59 and lost cycles at a few other seeds (runs/bench.rst).
+Open items, each with its figure, are in signoff/pending. The sign-off command has not given SIGNOFF PASS at any level. The four-state reset simulation (`make xcheck`) cannot run, because Icarus 13 stops with an internal assertion while it elaborates fill staging. A seed sweep outside sign-off found a deadlock with back-pressure at seed 59 and lost cycles at a few other seeds, and one-record launches that switch between queues lose up to 15% of the fill cycles (runs/bench.rst).
 
 ## Building and testing
 
