@@ -73,6 +73,15 @@ last commit before them.
      - none
      - 0 router markers, DRC clean beyond the stock markers
      - 10,135 um2 cells, 57.14%
+   * - frozen RTL, outline at freeze
+     - ``ee15541``
+     - placement
+     - -0.9
+     - -0.002
+     - not read
+     - not routed
+     - not routed
+     - 9,669 um2 cells, 54.19%
 
 Records:
 
