@@ -82,6 +82,15 @@ last commit before them.
      - not routed
      - not routed
      - 9,669 um2 cells, 54.19%
+   * - frozen RTL, clock tree
+     - ``ee15541``
+     - clock tree
+     - -20.8
+     - -0.04
+     - +6.2
+     - not routed
+     - not routed
+     - clock pin slew 50.1 ps at SS
 
 Records:
 

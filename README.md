@@ -21,7 +21,7 @@ Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same 
 | fill latency | at most 6 cycles | 6 (worst over 1,576 R beats, latency run) | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
 | cells | about 50,000 planned, ceiling 100,000 | 68,208 synthesized at freeze, 12,180 flops | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | placed, frozen RTL (`ee15541`): WNS -0.9 ps, TNS -0.002 ns at SS; first routed layout: setup func SS -51.6 ps, func FF +137 ps; hold func FF +0.8 ps; shift setup -3.58 ns and shift hold -41.7 ps from two faults since fixed | **open** |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | frozen RTL (`ee15541`): placed WNS -0.9 ps at SS; after the clock tree setup -20.8 ps (`axi_wready` to the writeback's data clock gate), hold +6.2 ps at FF; first routed layout: setup func SS -51.6 ps, func FF +137 ps; hold func FF +0.8 ps; shift setup -3.58 ns and shift hold -41.7 ps from two faults since fixed | **open** |
 | static IR drop at 1.25 x peak | under 3% (19 mV) per rail | sign-off on the first routed layout: VDD 20.7 mV (3.29%) at 1.0 x on one rail beside the descriptor table, under 7 mV elsewhere, VSS 9.7 mV; at 1.25 x (`make ir-scaled`) VDD 25.9 mV (4.11%), VSS 12.1 mV (1.92%) | **open**: grid fix not yet routed |
 | SLVT share | at most 35% of cells | 5.9% of the final cells (`make slvt-share`) | met |
 | outline | height 1.2 x width at 54% | core 141.264 x 169.560 um (ratio 1.2003), 54.0% of the frozen RTL's area | frozen |
