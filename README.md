@@ -1,6 +1,6 @@
 # Pitohui-RPE
 
-Pitohui-RPE is the record paging engine of one shader-engine cluster of a desktop GPU. When a work-graph node's on-chip record queue overflows, the engine packs the queue's records into 1 KB pages and writes each page with one AXI4 burst to a slot of that queue's ring in device memory. Launch intents then name the records that the consumer will launch next, and the engine reads their pages back and streams the records out, record aligned, before the consumer asks for them. Spill and fill each run at one 256-bit beat per cycle at the same time. The block is SystemVerilog, about 64,000 cells and ten SRAM macros, taken to layout in ASAP7 at 1.1 GHz with its power grid fed from the package bumps.
+Pitohui-RPE is the record paging engine of one shader-engine cluster of a desktop GPU. When a work-graph node's on-chip record queue overflows, the engine packs the queue's records into 1 KB pages and writes each page with one AXI4 burst to a slot of that queue's ring in device memory. Launch intents then name the records that the consumer will launch next, and the engine reads their pages back and streams the records out, record aligned, before the consumer asks for them. Spill and fill each run at one 256-bit beat per cycle at the same time. The block is SystemVerilog, about 68,000 cells and ten SRAM macros, taken to layout in ASAP7 at 1.1 GHz with its power grid fed from the package bumps.
 
 ![routed rpe block](runs/layout.png)
 
@@ -12,7 +12,7 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 The block is **not signed off**. The RTL is frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. All twelve testbench runs pass, with line and branch coverage over 99%. The whole flow has run once to GDS, on the RTL before the last fill-path changes, and the whole sign-off run on that layout (runs/first_full_pass.rst) failed on setup (-51.6 ps in functional mode, a shift-mode SDC fault and shift hold at the scan inputs), IR drop on one rail beside a macro, port register skew, slew on one tie net, and the ports and crossings that the configuration did not list yet. Each has a fix in the RTL, the flow or the configuration, but none has been through sign-off on a routed layout of the frozen RTL, which has not been built yet. Every miss stands in signoff/pending with its figure.
 
-Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same RTL as this commit); the layout and sign-off figures from the first routed layout and its whole sign-off run at `5822995`; the IR estimate from the clean checkout of `fbd7e48`.
+Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same RTL as this commit); the layout and sign-off figures from the first routed layout and its whole sign-off run at `5822995`.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same 
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
 | cells | about 50,000 planned, ceiling 100,000 | 68,208 synthesized at freeze, 12,180 flops | over the plan at every depth |
 | timing, both modes, SS and FF, 5% OCV | slack >= 0 | frozen RTL (`ee15541`): placed WNS -0.9 ps at SS; after the clock tree setup -20.8 ps (`axi_wready` to the writeback's data clock gate), hold +6.2 ps at FF; first routed layout: setup func SS -51.6 ps, func FF +137 ps; hold func FF +0.8 ps; shift setup -3.58 ns and shift hold -41.7 ps from two faults since fixed | **open** |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | sign-off on the first routed layout: VDD 20.7 mV (3.29%) at 1.0 x on one rail beside the descriptor table, under 7 mV elsewhere, VSS 9.7 mV; at 1.25 x (`make ir-scaled`) VDD 25.9 mV (4.11%), VSS 12.1 mV (1.92%) | **open**: grid fix not yet routed |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | sign-off on the first routed layout: VDD 20.7 mV (3.29%) at 1.0 x on one rail beside the descriptor table, under 7 mV elsewhere, VSS 9.7 mV; at 1.25 x (`make ir-scaled`) VDD 25.9 mV (4.11%), VSS 12.1 mV (1.92%). Estimate on the frozen RTL's placement with the fixed grid (`make ir-early`): VDD 11.2 mV (1.78%), VSS 8.1 mV (1.29%) at 1.0 x | **open**: grid fix not yet routed |
 | SLVT share | at most 35% of cells | 5.9% of the final cells (`make slvt-share`) | met |
 | outline | height 1.2 x width at 54% | core 141.264 x 169.560 um (ratio 1.2003), 54.0% of the frozen RTL's area | frozen |
 | power | peak about 55 mW | 49.0 mW on the workload (macros 31.5 mW) | recorded |
