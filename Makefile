@@ -201,8 +201,14 @@ signoff-function: $(MACRO_LIBS)
 model:
 	bash model/run.sh
 
+# four-state reset check of a gate-level netlist, the same one as scan-sim
+.PHONY: xcheck-selftest
+
 xcheck:
-	bash tests/xcheck/run.sh
+	NETLIST=$(NETLIST) bash tests/xcheck/run.sh
+
+xcheck-selftest:
+	NETLIST=$(NETLIST) bash tests/xcheck/run.sh --self-test
 
 # scan shift simulation of a gate-level netlist (NETLIST=build/route_dev/final.v for an older run)
 NETLIST ?= $(FINAL)/final.v
@@ -237,14 +243,17 @@ CHECKS := build/checks/$(notdir $(FINAL))
 CHECK_OPENROAD := openroad -threads 4 -exit -no_init
 
 # The whole flow to GDS, sign-off, then the checks that sign-off leaves to us.
-# An OPEN verdict exits 0 and FAIL exits 1, which stops make here.
+# A FAIL from sign-off (exit 1) still lets every own check run, and the target
+# then fails. The run's figures go to runs/signoff.csv.
 signoff: gds
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8
-	$(MAKE) own-checks
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record || status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 own-checks: ir-scaled slvt-share check-outline clock-tree xcheck scan-sim
 
-own-checks-selftest: ir-scaled-selftest slvt-share-selftest check-outline-selftest clock-tree-selftest
+own-checks-selftest: ir-scaled-selftest slvt-share-selftest check-outline-selftest clock-tree-selftest xcheck-selftest
 
 $(CHECKS) $(CHECKS)/selftest:
 	mkdir -p $@

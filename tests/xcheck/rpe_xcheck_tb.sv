@@ -10,13 +10,16 @@ module rpe_xcheck_tb;
   // The check runs well past the APB readback and the configuration resend, which take about 1,100 clk cycles.
   localparam int CHECK_CYCLES = 3000;
 
+  localparam realtime CLK_PERIOD = 909.0;
+  localparam realtime PCLK_PERIOD = 5000.0;
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic presetn = 1'b0;
 
-  always #454.5 clk = !clk;
-  always #2500 pclk = !pclk;
+  always #(CLK_PERIOD / 2) clk = !clk;
+  always #(PCLK_PERIOD / 2) pclk = !pclk;
 
   // outputs
   logic [7:0]   scan_out;
@@ -108,6 +111,7 @@ module rpe_xcheck_tb;
     .apb_irq      (apb_irq)
   );
 
+  // control outputs, always checked
   localparam int CONTROL_OUTPUTS = 14;
 
   logic [CONTROL_OUTPUTS-1:0] control;
@@ -119,52 +123,101 @@ module rpe_xcheck_tb;
   assign control = {axi_wlast, fill_error, fill_last, apb_irq, apb_pslverr, apb_pready, axi_rready,
                     axi_arvalid, axi_bready, axi_wvalid, axi_awvalid, launch_ready, fill_valid, spill_ready};
 
-`ifdef XCHECK_PLANT_X
-  // Self-test of this check: an unknown planted on one control output must be reported.
-  initial begin
-    wait (rst_n && presetn);
-    repeat (10) @(posedge clk);
-    force spill_ready = 1'bx;
-  end
-`endif
+  // payloads, checked while their valid is high
+  localparam int PAYLOADS = 5;
+
+  logic [PAYLOADS-1:0] payload_valid;
+  logic [PAYLOADS-1:0] payload_unknown;
+  string payload_name [PAYLOADS] = '{
+    "fill payload", "axi_aw payload", "axi_w payload", "axi_ar payload", "apb_prdata"
+  };
+
+  assign payload_valid = {apb_pready, axi_arvalid, axi_wvalid, axi_awvalid, fill_valid};
+  assign payload_unknown = {$isunknown(apb_prdata),
+                            $isunknown({axi_araddr, axi_arlen}),
+                            $isunknown({axi_wdata, axi_wstrb}),
+                            $isunknown({axi_awid, axi_awaddr, axi_awlen}),
+                            $isunknown({fill_queue, fill_tag, fill_dwords, fill_data})};
 
   // resets
+  // presetn is low from power-up. The core reset pulse takes the last clk edges before presetn
+  // rises and ends just after it. Released first, the core could capture a request that the pclk
+  // side holds from power-up, and that unknown request never resolves in four-state logic.
+  localparam realtime APB_RELEASE = (APB_RESET_CYCLES - 0.5) * PCLK_PERIOD;
+
   initial begin
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        #1;
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (APB_RESET_CYCLES) @(posedge pclk);
-        #1;
-        presetn = 1'b1;
-      end
-    join
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
   end
 
+  initial begin
+    while ($realtime + CORE_RESET_CYCLES * CLK_PERIOD < APB_RELEASE) begin
+      @(posedge clk);
+    end
+    #1;
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+  end
+
+  // checks
   // Outputs are sampled in the middle of every clk cycle, which also covers every pclk cycle.
   int unknown_samples = 0;
+  int output_samples [CONTROL_OUTPUTS + PAYLOADS];
+  int output_first [CONTROL_OUTPUTS + PAYLOADS];
+  int output_last [CONTROL_OUTPUTS + PAYLOADS];
+
+  function automatic string output_name(int index);
+    if (index < CONTROL_OUTPUTS) begin
+      return control_name[index];
+    end
+    return payload_name[index - CONTROL_OUTPUTS];
+  endfunction
+
+  function automatic void record(int index, logic value, int cycle);
+    unknown_samples++;
+    if (output_samples[index] == 0) begin
+      output_first[index] = cycle;
+    end
+    output_samples[index]++;
+    output_last[index] = cycle;
+    if (unknown_samples <= 20) begin
+      $display("unknown: %s = %b in clk cycle %0d after reset", output_name(index), value, cycle);
+    end
+  endfunction
 
   initial begin
     wait (rst_n && presetn);
+    $timeformat(-9, 3, " ns", 0);
+    $display("resets released at %0t, rst_n low for %0d clk cycles, presetn for %0d pclk cycles",
+             $realtime, CORE_RESET_CYCLES, APB_RESET_CYCLES);
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
       for (int i = 0; i < CONTROL_OUTPUTS; i++) begin
         if ($isunknown(control[i])) begin
-          unknown_samples++;
-          if (unknown_samples <= 20) begin
-            $display("unknown: %s = %b in clk cycle %0d after reset", control_name[i], control[i], cycle);
-          end
+          record(i, control[i], cycle);
         end
+      end
+      for (int i = 0; i < PAYLOADS; i++) begin
+        if (payload_valid[i] === 1'b1 && payload_unknown[i]) begin
+          record(CONTROL_OUTPUTS + i, 1'bx, cycle);
+        end
+      end
+    end
+
+    for (int i = 0; i < CONTROL_OUTPUTS + PAYLOADS; i++) begin
+      if (output_samples[i] > 0) begin
+        $display("unknown in %0d cycles, first %0d, last %0d: %s", output_samples[i], output_first[i],
+                 output_last[i], output_name(i));
       end
     end
     if (unknown_samples == 0) begin
       $display("XCHECK PASS: %0d control outputs known in each of %0d clk cycles after reset", CONTROL_OUTPUTS, CHECK_CYCLES);
       $finish;
     end else begin
-      $fatal(1, "XCHECK FAIL: %0d unknown control output samples after reset", unknown_samples);
+      $fatal(1, "XCHECK FAIL: %0d unknown output samples after reset", unknown_samples);
     end
   end
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Four-state reset check of rpe under Icarus. With --self-test it shows that a planted unknown fails the check.
+# Four-state reset check of a gate-level rpe netlist under Icarus. --self-test shows that a copy with
+# the reset input of the axi_arvalid logic left open fails, and --rtl tries the RTL instead.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,64 +9,135 @@ cd "$root"
 case "${1:-}" in
   "") mode=check ;;
   --self-test) mode=self-test ;;
+  --rtl) mode=rtl ;;
   *)
-    echo "usage: tests/xcheck/run.sh [--self-test]" >&2
+    echo "usage: tests/xcheck/run.sh [--self-test | --rtl]" >&2
     exit 2
     ;;
 esac
 
+netlist=${NETLIST:-build/rpe/final.v}
+run_limit=${XCHECK_TIMEOUT:-600}
+planted_output=axi_arvalid
 out=build/xcheck
-mkdir -p "$out"
+export TMPDIR=/tmp
+export PYTHONDONTWRITEBYTECODE=1
 
-# RTL in the order of design.json, then the macro models and the clock gate model
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-models=(tb/models/*.sv)
-
-missing=()
-for file in "${rtl[@]}"; do
-  if [[ ! -f $file ]]; then
-    missing+=("$file")
-  fi
-done
-if (( ${#missing[@]} > 0 )); then
-  echo "XCHECK FAIL: cannot run, RTL files missing: ${missing[*]}"
+stop() {
+  echo "XCHECK FAIL: $*"
   exit 1
-fi
-
-# The testbench goes first so that its timescale also covers the RTL, which has no delays.
-build_and_run() {
-  local name=$1
-  shift
-  if ! iverilog -g2012 -s rpe_xcheck_tb -o "$out/$name.vvp" "$@" \
-      tests/xcheck/rpe_xcheck_tb.sv "${rtl[@]}" "${models[@]}" tests/xcheck/icg_model.v \
-      > "$out/$name.compile.log" 2>&1; then
-    cat "$out/$name.compile.log"
-    echo "XCHECK FAIL: Icarus could not compile the design, see $out/$name.compile.log"
-    exit 1
-  fi
-  set +e
-  timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
-  status=$?
-  set -e
 }
 
-if [[ $mode == check ]]; then
-  build_and_run xcheck
-  grep -E '^(unknown|XCHECK|FATAL)' "$out/xcheck.log" || true
-  if (( status != 0 )) || ! grep -q '^XCHECK PASS' "$out/xcheck.log"; then
-    echo "XCHECK FAIL: see $out/xcheck.log"
-    exit 1
+seconds_since() {
+  echo "$(( $(date +%s) - $1 )) s"
+}
+
+# tools
+for tool in yosys python3 tclsh iverilog vvp timeout; do
+  command -v "$tool" > /dev/null || stop "$tool is not on PATH"
+done
+mkdir -p "$out"
+
+# Compile the bench with the given design files into one folder and run it. Sets status to the
+# exit code of the run, and a time-out fails the check.
+simulate() {
+  local dir=$1
+  shift
+  local start
+  start=$(date +%s)
+  if ! iverilog -g2012 -s rpe_xcheck_tb -o "$dir/xcheck.vvp" tests/xcheck/rpe_xcheck_tb.sv "$@" \
+      > "$dir/compile.log" 2>&1; then
+    tail -n 20 "$dir/compile.log"
+    stop "Icarus could not compile the design, see $dir/compile.log"
   fi
+  echo "icarus compile: $(seconds_since "$start")"
+
+  start=$(date +%s)
+  status=0
+  timeout "$run_limit" vvp -n "$dir/xcheck.vvp" > "$dir/xcheck.log" 2>&1 || status=$?
+  echo "simulation: $(seconds_since "$start")"
+  if (( status == 124 )); then
+    stop "the simulation did not finish within $run_limit s, see $dir/xcheck.log"
+  fi
+  grep -m 20 '^unknown: ' "$dir/xcheck.log" || true
+  grep -E '^(resets|unknown in|XCHECK)' "$dir/xcheck.log" || true
+}
+
+passed() {
+  (( status == 0 )) && grep -q '^XCHECK PASS' "$1/xcheck.log"
+}
+
+# RTL, which Icarus 13 cannot elaborate at present
+if [[ $mode == rtl ]]; then
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  for file in "${rtl[@]}"; do
+    [[ -f $file ]] || stop "RTL file $file does not exist"
+  done
+  mkdir -p "$out/rtl"
+  simulate "$out/rtl" "${rtl[@]}" tb/models/*.sv tests/scan/icg_model.v
+  passed "$out/rtl" || stop "see $out/rtl/xcheck.log"
   exit 0
 fi
 
-# self-test: the planted unknown on spill_ready must be reported and must fail the run
-build_and_run self_test -DXCHECK_PLANT_X
-if (( status != 0 )) && grep -q '^unknown: spill_ready' "$out/self_test.log" \
-    && grep -q 'XCHECK FAIL' "$out/self_test.log"; then
-  echo "XCHECK SELF-TEST PASS: the planted unknown on spill_ready was reported (exit $status)"
+# The flow can write a new netlist during the run, so the check works on its own copy.
+[[ -f $netlist ]] || stop "netlist $netlist does not exist"
+cp "$netlist" "$out/netlist.v"
+echo "netlist: $netlist"
+
+# cell models from the SS Liberty of every Vt in use, as for the scan shift simulation
+[[ -n ${FLOW_HOME:-} ]] || stop "FLOW_HOME is not set"
+start=$(date +%s)
+liberty=$(printf 'source flow/rpe/setup.tcl\nsource flow/lib/kit.tcl\nputs [cell_liberty SS]\n' | tclsh) \
+  || stop "cannot list the Liberty files"
+read -r -a liberty <<< "$liberty"
+reads=""
+for file in "${liberty[@]}"; do
+  [[ -f $file ]] || stop "Liberty file $file does not exist"
+  reads+="read_liberty -ignore_miss_func $file; "
+done
+yosys -q -l "$out/models.log" -p "${reads}write_verilog -noattr $out/cells.v" > /dev/null \
+  || stop "Yosys could not build the cell models, see $out/models.log"
+echo "cell models: $(grep -c '^module' "$out/cells.v") from ${#liberty[@]} Liberty files in $(seconds_since "$start")"
+models=("$out/cells.v" tests/scan/icg_model.v tb/models/*.sv)
+
+if [[ $mode == check ]]; then
+  # every cell modelled, and every model against its Liberty function
+  start=$(date +%s)
+  python3 tests/xcheck/check_models.py --netlist "$out/netlist.v" --liberty "${liberty[@]}" \
+    --models "${models[@]}" --bench "$out/cell_check_tb.v" > "$out/models_check.log" 2>&1 \
+    || { cat "$out/models_check.log"; stop "the netlist cannot be simulated with these models"; }
+  if ! iverilog -g2012 -o "$out/cell_check.vvp" "$out/cell_check_tb.v" "$out/cells.v" tests/scan/icg_model.v \
+      > "$out/cell_check.log" 2>&1; then
+    cat "$out/cell_check.log"
+    stop "Icarus could not compile the cell check"
+  fi
+  vvp -n "$out/cell_check.vvp" >> "$out/cell_check.log" 2>&1 || true
+  grep -m 10 '^cell mismatch' "$out/cell_check.log" || true
+  grep -q '^CELLS PASS' "$out/cell_check.log" || stop "cell models disagree with Liberty, see $out/cell_check.log"
+  tail -n 1 "$out/models_check.log"
+  grep '^CELLS PASS' "$out/cell_check.log"
+  echo "model checks: $(seconds_since "$start")"
+
+  simulate "$out" "$out/netlist.v" "${models[@]}"
+  passed "$out" || stop "see $out/xcheck.log"
   exit 0
 fi
-tail -n 20 "$out/self_test.log"
-echo "XCHECK SELF-TEST FAIL: the planted unknown was not reported"
+
+# self-test: the reset input of the logic behind one control output is left open, which must fail the check
+tests=$out/selftest
+mkdir -p "$tests"
+start=$(date +%s)
+python3 tests/xcheck/plant_unknown.py --netlist "$out/netlist.v" --liberty "${liberty[@]}" \
+  --output "$planted_output" --out "$tests/netlist.v" > "$tests/plant.log" 2>&1 \
+  || { cat "$tests/plant.log"; echo "XCHECK SELF-TEST FAIL: no broken copy"; exit 1; }
+cat "$tests/plant.log"
+echo "broken copy: $(seconds_since "$start")"
+
+simulate "$tests" "$tests/netlist.v" "${models[@]}"
+if (( status != 0 )) && grep -q "^unknown: $planted_output " "$tests/xcheck.log" \
+    && grep -q 'XCHECK FAIL' "$tests/xcheck.log"; then
+  echo "XCHECK SELF-TEST PASS: $planted_output was reported unknown and the check failed (exit $status)"
+  exit 0
+fi
+echo "XCHECK SELF-TEST FAIL: the copy with an open reset on $planted_output passed, see $tests/xcheck.log"
 exit 1
