@@ -91,6 +91,15 @@ last commit before them.
      - not routed
      - not routed
      - clock pin slew 50.1 ps at SS
+   * - frozen RTL, whole sign-off
+     - flow ``33a784d``, sign-off ``ce7343c``
+     - GDS, sign-off
+     - -55.9 (sign-off -35.4)
+     - -1.18
+     - +1.6 (sign-off -12.3)
+     - none
+     - 0 router markers, DRC clean beyond the stock markers
+     - 10,687 um2 cells, 58.94%
 
 Records:
 
@@ -98,3 +107,4 @@ Records:
 * Testbench throughput and the fill latency (bench.rst).
 * Placement, the early IR estimate and the clock tree trial (placement.rst).
 * The first routed layout and its whole sign-off run (first_full_pass.rst).
+* The routed layout of the frozen RTL and its whole sign-off run (frozen_full_pass.rst).

@@ -1,0 +1,18 @@
+name,figure,value
+rpe,bench_fill_beats_per_cycle,1
+rpe,bench_fill_latency_cycles,6
+rpe,bench_spill_beats_per_cycle,1
+rpe,bench_spill_fullpage_beats_per_cycle,1
+rpe,cell_area_um2,10687.1
+rpe,core_area_um2,23952.7
+rpe,die_area_um2,25201.5
+rpe,excepted_endpoints,59681
+rpe,exceptions,27
+rpe,hold_slack_ns,-0.012285
+rpe,max_delays_ns,15.909
+rpe,period_ns,0.909
+rpe,power_mw,49.5407
+rpe,setup_slack_ns,-0.035367
+rpe,synth_cells,68198
+rpe,timed_endpoints,62558
+rpe,wire_length_um,522845

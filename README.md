@@ -4,15 +4,15 @@ Pitohui-RPE is the record paging engine of one shader-engine cluster of a deskto
 
 ![routed rpe block](runs/layout.png)
 
-The first routed layout, from commit `5822995` (`make picture`): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
+The routed layout of the frozen RTL (`make picture`, flow of `33a784d`): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
 
 The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc/interface.rst), the integration notes, the review table and the Murphi models. runs/ keeps the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. All twelve testbench runs pass, with line and branch coverage over 99%. The whole flow has run once to GDS, on the RTL before the last fill-path changes, and the whole sign-off run on that layout (runs/first_full_pass.rst) failed on setup (-51.6 ps in functional mode, a shift-mode SDC fault and shift hold at the scan inputs), IR drop on one rail beside a macro, port register skew, slew on one tie net, and the ports and crossings that the configuration did not list yet. Each has a fix in the RTL, the flow or the configuration, but none has been through sign-off on a routed layout of the frozen RTL, which has not been built yet. Every miss stands in signoff/pending with its figure.
+The block is **not signed off**. The RTL is frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. The frozen RTL has been routed and run through the whole sign-off (runs/frozen_full_pass.rst). The bench, coverage, equivalence, gate simulation, crossings, IR drop, DRC, LVS and the SDC checks pass. Timing misses by 35 ps of setup at SS and 12 ps of hold at FF in functional mode, port register skew is 76 ps against 45 ps, 49 pins are over slew on one select net, and one mutant is short of the bar. Every miss stands in signoff/pending with its figure and cause. Shift mode passes at every corner.
 
-Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same RTL as this commit); the layout and sign-off figures from the first routed layout and its whole sign-off run at `5822995`.
+Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same RTL as this commit); the layout, sign-off and own-check figures from the routed layout of the frozen RTL (flow of `33a784d`) and its whole sign-off run with `make signoff` at `ce7343c`, whose figures are in runs/signoff.csv.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -21,15 +21,16 @@ Figures: the bench, coverage and mutants on the frozen RTL (`7cccd6b`, the same 
 | fill latency | at most 6 cycles | 6 (worst over 1,576 R beats, latency run) | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
 | cells | about 50,000 planned, ceiling 100,000 | 68,208 synthesized at freeze, 12,180 flops | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | frozen RTL (`ee15541`): placed WNS -0.9 ps at SS; after the clock tree setup -20.8 ps (`axi_wready` to the writeback's data clock gate), hold +6.2 ps at FF; first routed layout: setup func SS -51.6 ps, func FF +137 ps; hold func FF +0.8 ps; shift setup -3.58 ns and shift hold -41.7 ps from two faults since fixed | **open** |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | sign-off on the first routed layout: VDD 20.7 mV (3.29%) at 1.0 x on one rail beside the descriptor table, under 7 mV elsewhere, VSS 9.7 mV; at 1.25 x (`make ir-scaled`) VDD 25.9 mV (4.11%), VSS 12.1 mV (1.92%). Estimate on the frozen RTL's placement with the fixed grid (`make ir-early`): VDD 11.2 mV (1.78%), VSS 8.1 mV (1.29%) at 1.0 x | **open**: grid fix not yet routed |
-| SLVT share | at most 35% of cells | 5.9% of the final cells (`make slvt-share`) | met |
-| outline | height 1.2 x width at 54% | core 141.264 x 169.560 um (ratio 1.2003), 54.0% of the frozen RTL's area | frozen |
-| power | peak about 55 mW | 49.0 mW on the workload (macros 31.5 mW) | recorded |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | func: setup SS -30.6 ps (`axi_wready` to the writeback's data clock gate), output setup SS -35.4 ps (`axi_wdata[227]`), hold FF -12.3 ps (265 spill input endpoints), hold TT -1.3 ps; shift: setup +598 ps, hold +1.6 ps at FF | **open** |
+| port register skew | 5% of the period (45.5 ps) | 76.3 ps at SS, 53.2 ps at FF; gated branches clocked about 100 ps after free ones | **open** |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.75 mV (2.18%), VSS 11.88 mV (1.89%) (`make ir-scaled` on sign-off's 11.0 and 9.5 mV at 1.0 x) | met |
+| SLVT share | at most 35% of cells | 4.1% of 79,990 final cells (`make slvt-share`) | met |
+| outline | height 1.2 x width at 54% | core 141.264 x 169.560 um (ratio 1.2003), 54.19% at synthesis, 58.94% routed | frozen |
+| power | peak about 55 mW | 49.5 mW on the workload at SS | recorded |
 | coverage | 90% of lines and branches | 99.88% lines, 99.36% branches (bench of `7cccd6b`) | met |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 and 18 of 20 on the frozen RTL; three survivors cannot change a port, and probes of the other two found no difference at the ports | **open** by one mutant |
 
-Open items, each with its figure, are in signoff/pending. The sign-off command has not given SIGNOFF PASS at any level. The four-state reset simulation (`make xcheck`) cannot run, because Icarus 13 stops with an internal assertion while it elaborates fill staging. A seed sweep outside sign-off found a deadlock with back-pressure at seed 59 and lost cycles at a few other seeds, and one-record launches that switch between queues lose up to 15% of the fill cycles (runs/bench.rst).
+Open items, each with its figure, are in signoff/pending. The sign-off command has not given SIGNOFF PASS at any level. The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion while it elaborates fill staging's RTL, and it releases the core reset just after the APB reset (tests/xcheck/README.rst says why). A seed sweep outside sign-off found a deadlock with back-pressure at seed 59 and lost cycles at a few other seeds, and one-record launches that switch between queues lose up to 15% of the fill cycles (runs/bench.rst).
 
 ## Building and testing
 
@@ -44,7 +45,7 @@ Outside CI:
 | target | what it does |
 |---|---|
 | `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route final` stop earlier); about three hours at eight threads |
-| `make signoff` | `make gds`, the whole `signoff run` into build/signoff/rpe, then `make own-checks` |
+| `make signoff` | `make gds`, the whole `signoff run --record` into build/signoff/rpe (its figures go to runs/signoff.csv), then `make own-checks`, which also run after a sign-off FAIL; about an hour after the GDS |
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS and FF (one session per corner), netlist, SPEF, the SDC of both modes, the bump map and the IR report |
