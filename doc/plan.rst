@@ -753,8 +753,9 @@ reference model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Sign-off is the installed ``signoff`` command with the specification's
 limits. Our own scripts cover a scan shift simulation through every chain, a
-short four-state simulation in Icarus in which no control output is unknown
-after reset, the SLVT share, the IR drop scaled by 1.25, and a floorplan
+short four-state simulation of the routed netlist in Icarus in which no
+control output is unknown after reset (Icarus cannot elaborate the fill
+staging RTL), the SLVT share, the IR drop scaled by 1.25, and a floorplan
 check in CI that holds the placed design to utilization, keep-outs, pin
 sides, macro orientation, chains and routing layers. CI also runs the flow
 through global placement and ``signoff run --early`` on the placed database.
