@@ -327,6 +327,13 @@ clock-tree-selftest: $(CLOCK_REPORTS) | $(CHECKS)/selftest
 	grep "clock_shift_FF.rpt: .* of pclk missing" $(CHECKS)/selftest/clock_tree.log
 	@echo "clock-tree refused a report without the pclk skew"
 
+# IR drop maps from sign-off's node voltages, red at 2.4% (3% at 1.25 times peak)
+.PHONY: ir-picture
+
+ir-picture: | $(CHECKS)
+	python3 flow/scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(CHECKS)/ir_vdd.png --nominal 0.63 --full-scale-mv 15.12 --scale 3
+	python3 flow/scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(CHECKS)/ir_vss.png --nominal 0 --full-scale-mv 15.12 --scale 3
+
 # hand-off views
 VIEWS := build/views$(if $(filter $(BUILD),$(FINAL)),,/$(notdir $(FINAL)))
 VIEW_CORNERS := SS FF

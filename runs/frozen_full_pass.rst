@@ -164,6 +164,18 @@ table no longer stands out::
     VSS  macro_clock_buffer_2             M1  105.57  34.02   9.50 mV
     VSS  FILLER_118_1917                  M1  105.38  34.02   9.47 mV
 
+The maps below show the worst node in each 1 um square, blue at no drop and
+red at 15.1 mV (2.4% at 1.0 x, which is 3% at 1.25 x). They are made by
+``make ir-picture`` (flow/scripts/ir_map.py) from sign-off's node voltages.
+The blue spots lie under the bumps of each rail. The white areas are the
+macros, each of which sign-off lists as one node (the dots inside them).
+
+.. image:: ir_vdd.png
+   :alt: VDD drop map
+
+.. image:: ir_vss.png
+   :alt: VSS drop map
+
 Own checks
 ==========
 
