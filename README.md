@@ -49,6 +49,7 @@ Outside CI:
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS and FF (one session per corner), netlist, SPEF, the SDC of both modes, the bump map and the IR report |
+| `make ir-picture` | maps of sign-off's IR drop per rail (runs/ir_vdd.png and runs/ir_vss.png are copies from the run above) |
 | `make model` | the Murphi models (rumur) |
 | `make outline bumps` | rederive the outline and the bump map from the measured area |
 
