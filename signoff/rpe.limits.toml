@@ -123,3 +123,21 @@ min = 1.0
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 6
+
+# Full write rate holds at full pages while the write response latency stays
+# under 32 cycles times the tracker depth, measured by the full-page run.
+[[goal]]
+figure = "bench_spill_fullpage_beats_per_cycle"
+min = 1.0
+
+# Fill holds one beat per cycle when every launch changes queue, measured by the
+# queue-switching run over launches of at least eight fill beats.
+[[goal]]
+figure = "bench_fill_switch_beats_per_cycle"
+min = 1.0
+
+# Outline fixed at RTL freeze: die 144.936 um by 173.880 um (core 141.264 um by
+# 169.560 um), 54% starting utilization, height 1.2 times the width.
+[[goal]]
+figure = "die_area_um2"
+max = 25201.5
