@@ -91,6 +91,9 @@ var
   -- B handshakes on their way to the descriptor table, oldest first
   b_done_valid: array [1..B_DONE_DELAY] of boolean;
   b_done_page: array [1..B_DONE_DELAY] of page_t;
+  -- AW handshake on its way to the descriptor table
+  writing_valid: boolean;
+  writing_page: page_t;
   read_address_valid: boolean;
   read_address: read_t;
 
@@ -294,6 +297,8 @@ begin
     b_done_valid[i] := false;
   end;
   undefine b_done_page;
+  writing_valid := false;
+  undefine writing_page;
   read_address_valid := false;
   undefine read_address;
 
@@ -381,6 +386,8 @@ begin
     need := launches[prefetch_launch].records - prefetch_records;
     slot := ring[queue].read_slot;
     alias page: descriptor[queue][slot] do
+      cover page.state = CLOSED & writing_valid & writing_page.queue = queue & writing_page.slot = slot
+        "read due in the cycle between AW and WRITING";
       if page.state = OPEN then
         close_request[queue] := page.records >= need;
         cover page.records >= need "launch forces an open page closed";
@@ -488,6 +495,16 @@ begin
   -- descriptor, so the page's read may already be out. A READING page stays READING.
   complete_write(completed, completed_page);
 
+  -- registered AW event
+  if writing_valid then
+    alias page: descriptor[writing_page.queue][writing_page.slot] do
+      assert page.state = CLOSED "WRITING for a page that is not closed";
+      page.state := WRITING;
+    end;
+    writing_valid := false;
+    undefine writing_page;
+  end;
+
   -- read issue
   if issue then
     read_address_valid := true;
@@ -515,7 +532,8 @@ begin
 
   -- AW and W
   -- The W beats of a page go with its AW. The slot's contents are undefined from
-  -- the AW until the B, and the data check relies on that.
+  -- the AW until the B, and the data check relies on that. The tracker entry is
+  -- taken now, but the page stays CLOSED until the next cycle.
   cover close_count > 0 & tracker_count = TRACKER_DEPTH "AW waits for a tracker entry";
   if write_ready then
     queue := close_order[0].queue;
@@ -536,7 +554,9 @@ begin
 
     alias page: descriptor[queue][slot] do
       assert page.state = CLOSED "AW for a page that is not closed";
-      page.state := WRITING;
+      writing_valid := true;
+      writing_page.queue := queue;
+      writing_page.slot := slot;
       tracker[tracker_count].page.queue := queue;
       tracker[tracker_count].page.slot := slot;
       tracker[tracker_count].first := page.first;

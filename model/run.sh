@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # Murphi models of the page-ordering protocol and their mutated copies
 set -eu
 
@@ -6,6 +6,15 @@ model_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir="$(dirname "$model_dir")/build/model"
 mkdir -p "$build_dir"
 cd "$build_dir"
+
+# verifiers at a time, one thread each
+max_jobs=${MODEL_JOBS:-2}
+
+throttle() {
+    while [ "$(jobs -pr | wc -l)" -ge "$max_jobs" ]; do
+        wait -n || true
+    done
+}
 
 if ! command -v rumur >/dev/null 2>&1; then
     echo "model/run.sh: rumur is not installed (Debian package rumur)" >&2
@@ -44,14 +53,11 @@ while IFS='|' read -r name model expect options script; do
         fi
     fi
 
-    # A mutant stops at its first error, so one thread keeps its counterexample repeatable.
-    threads=""
-    if [ "$expect" != "pass" ] && [ -z "$options" ]; then
-        threads="--threads 1"
-    fi
+    # One thread also keeps a mutant's counterexample repeatable, since it stops at its first error.
+    throttle
     (
         # shellcheck disable=SC2086
-        rumur --quiet --pack-state off $threads $options --output "$name.c" "$name.m" < /dev/null
+        rumur --quiet --pack-state off --threads 1 $options --output "$name.c" "$name.m" < /dev/null
         cc -O2 -mcx16 -o "$name" "$name.c" -lpthread < /dev/null
     ) &
 done < "$jobs_file"
@@ -63,8 +69,9 @@ while IFS='|' read -r name model expect options script; do
     fi
 done < "$jobs_file"
 
-# run, all at once, each within the five-minute limit
+# run, each within the five-minute limit
 while IFS='|' read -r name model expect options script; do
+    throttle
     (
         start=$(date +%s)
         status=0
