@@ -140,10 +140,12 @@ module rpe_xcheck_tb;
                             $isunknown({fill_queue, fill_tag, fill_dwords, fill_data})};
 
   // resets
-  // presetn is low from power-up. The core reset pulse takes the last clk edges before presetn
-  // rises and ends just after it. Released first, the core could capture a request that the pclk
-  // side holds from power-up, and that unknown request never resolves in four-state logic.
+  // Both pins are low from power-up. With +core_first the core pulse is the first CORE_RESET_CYCLES
+  // clk cycles, so the core leaves reset while the pclk side still holds its power-up state.
+  // Otherwise the core pulse takes the last clk edges before presetn rises and ends just after it.
   localparam realtime APB_RELEASE = (APB_RESET_CYCLES - 0.5) * PCLK_PERIOD;
+
+  bit core_first;
 
   initial begin
     repeat (APB_RESET_CYCLES) @(posedge pclk);
@@ -152,11 +154,16 @@ module rpe_xcheck_tb;
   end
 
   initial begin
-    while ($realtime + CORE_RESET_CYCLES * CLK_PERIOD < APB_RELEASE) begin
-      @(posedge clk);
+    core_first = $test$plusargs("core_first");
+    if (core_first) begin
+      rst_n = 1'b0;
+    end else begin
+      while ($realtime + CORE_RESET_CYCLES * CLK_PERIOD < APB_RELEASE) begin
+        @(posedge clk);
+      end
+      #1;
+      rst_n = 1'b0;
     end
-    #1;
-    rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     #1;
     rst_n = 1'b1;
@@ -189,10 +196,16 @@ module rpe_xcheck_tb;
   endfunction
 
   initial begin
+    string first;
+
     wait (rst_n && presetn);
+    first = "APB";
+    if (core_first) begin
+      first = "core";
+    end
     $timeformat(-9, 3, " ns", 0);
-    $display("resets released at %0t, rst_n low for %0d clk cycles, presetn for %0d pclk cycles",
-             $realtime, CORE_RESET_CYCLES, APB_RESET_CYCLES);
+    $display("resets released at %0t, %s first, rst_n low for %0d clk cycles, presetn for %0d pclk cycles",
+             $realtime, first, CORE_RESET_CYCLES, APB_RESET_CYCLES);
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
       for (int i = 0; i < CONTROL_OUTPUTS; i++) begin
