@@ -111,6 +111,9 @@ The model contains only the stalls and bypasses that the design states:
   when its burst returns;
 * a launch whose remaining records all sit in the open page closes it, and
   the page is then written and read like any other;
+* the AW handshake is registered before it reaches the descriptors, so a page
+  turns WRITING in the cycle after its AW, while its tracker entry is taken in
+  the AW cycle itself;
 * the slot is released on the last R beat of the page;
 * a ring size write resets the ring pointers to slot 0 only while the queue
   has no page;
@@ -152,9 +155,10 @@ Results
 
 ``make model`` runs ``model/run.sh``, which builds each model with Rumur, and
 compiles the verifier with ``cc -O2 -mcx16``. It then runs the two models and
-their mutated copies together in ``build/model/``. Every run has a limit of
-300 seconds. The script fails if Rumur is not installed, if a model finds an
-error, or if a mutated copy does not fail with the expected message.
+their mutated copies in ``build/model/``, each verifier on one thread and two
+at a time (``MODEL_JOBS``). Every run has a limit of 300 seconds. The script
+fails if Rumur is not installed, if a model finds an error, or if a mutated
+copy does not fail with the expected message. A whole run took 5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +171,23 @@ error, or if a mutated copy does not fail with the expected message.
    * - message model
      - no error
      - 57,976
-     - 2
+     - 0
    * - issue pipeline model
      - no error
-     - 2,592,756
-     - 103
+     - 3,406,444
+     - 207
 
 Both models reach every cover point. In the pipeline model these include a
-forced close, a read compared in the cycle its entry takes the B, a read of a
-page whose B completion has not reached the descriptor, a B completion that
-finds its page already READING, an AW waiting for a tracker entry, a beat
-held on a full ring and a beat held in the cycle of a ring reset. Most of the
-pipeline model's time goes into the liveness proof, which Rumur runs on one
-thread.
+forced close, a read due in the cycle between a page's AW and its WRITING
+state, a read compared in the cycle its entry takes the B, a read of a page
+whose B completion has not reached the descriptor, a B completion that finds
+its page already READING, an AW waiting for a tracker entry, a beat held on a
+full ring and a beat held in the cycle of a ring reset. The pipeline model
+explores its states in 104 seconds and spends the rest on the liveness proof.
+
+Before the WRITING state was delayed, the pipeline model had 2,592,756 states
+and took 144 seconds on one thread. The extra cycle holds the AW event in the
+state, which adds 31% to the states.
 
 Mutated copies
 ==============
@@ -210,9 +218,9 @@ the models. The other copies change one line.
        that is not being read")
    * - pipeline, no tracker compare
      - no compare
-     - a launch closes its page, the AW goes, the read follows a cycle later
-       and its AR is taken before the B ("read overlapped the write of its
-       slot")
+     - a launch closes its page, the AW goes, the page is WRITING a cycle
+       later, the read follows in the next cycle and its AR is taken in the
+       cycle of the B ("read overlapped the write of its slot")
    * - pipeline, read of a CLOSED page
      - the prefetcher may read a CLOSED page
      - the read of a just closed page issues in the cycle of its own AW
@@ -226,15 +234,16 @@ the models. The other copies change one line.
      - two open pages in one queue
    * - pipeline, B frees its entry at once
      - a read is not held by an entry whose B is in this cycle
-     - the read's data returns before the B completion reaches the
-       descriptor, which then finds the page RESIDENT
+     - the read issues in the cycle of the B, and its last R beat frees the
+       slot in the cycle the B completion arrives, which then finds the page
+       FREE
    * - pipeline, completion overwrites READING
      - a B completion sets RESIDENT on a READING page
      - R data arrive for a page that is no longer READING
    * - pipeline, no fabric order
      - the queue fabric may offer beats and launches in any order
-     - deadlock, found both by deadlock detection and by the liveness
-       property (2,883,900 states, 126 seconds)
+     - deadlock, found both by deadlock detection (189,596 states) and by the
+       liveness property (3,780,384 states, 263 seconds)
 
 Findings and decisions
 ======================
@@ -278,6 +287,15 @@ AR handshake comes at least one cycle after the compare and the B has then
 been taken. The wait matters for the descriptor: without it, a short burst's
 R data can return before the B completion, which then finds a RESIDENT page.
 So the rule stays, for this reason as well as for the timing of the compare.
+
+**The cycle between AW and WRITING.** ``rpe_desc_mgr`` registers the AW
+event before it decodes it to the 256 descriptors, so a page stays CLOSED for
+one cycle after its AW handshake. The pipeline model now does the same and
+finds no error. A read that is due in that cycle waits, and the first read
+the page can get is compared with a tracker entry that has been valid since
+the AW cycle. A B completion cannot overtake the WRITING state either: the
+earliest B is a cycle after the AW and its completion two cycles after that,
+and the model would fail one that finds its page still CLOSED.
 
 **When a launch closes a page.** The model closes the open page when the
 launch at the prefetch cursor has all its remaining records in that page. A
@@ -356,9 +374,62 @@ What the models leave out
 * Pages of three records. One run of the pipeline model at that size had
   10.3 million states, found no error and took 336 seconds, which is over the
   limit, so ``make model`` keeps two.
-* The cycle between an AW and the WRITING state. The pipeline model makes a
-  page WRITING in the cycle its AW issues, while the RTL registers the AW and
-  changes the state one cycle later, to keep ``axi_awready`` off the 256
-  descriptor states. A read can only be issued for a WRITING page, so the
-  extra cycle only delays reads, and the tracker entry is still allocated in
-  the AW cycle. The model has not been run again with that cycle.
+* The timing of the RTL's read walk. The pipeline model issues every read in
+  the first cycle its page allows and frees a slot on the last R beat. The
+  RTL is slower at each step, as the table below lists. Apart from partial
+  bursts, each difference only delays a read or a release, and the states it
+  waits on cannot be undone meanwhile (a WRITING or RESIDENT page leaves
+  that state only by its own read), so we expect no new behaviour from them.
+  One run of a copy whose prefetcher may hold its read in any cycle (an
+  extra ``read_stall`` input to ``cycle`` that clears ``issue``) had
+  4,418,976 states, found no error and took 463 seconds on one thread, which
+  is over the limit, so ``make model`` leaves it out. That run covers a later
+  decision, compare and request, but not the later READING state, partial
+  bursts or the later release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Step
+     - RTL
+     - Pipeline model
+   * - cursor page state
+     - the walk samples it a cycle late and acts only while the sample is
+       still for the cursor page
+     - the state at the start of the cycle
+   * - read decision to burst request
+     - three more cycles (plan, lines, issue), five when the page is new to
+       the walk (table read, count)
+     - the same cycle
+   * - tracker compare
+     - in the cycle after the burst request, which ``rd_req_valid``
+       registers, with ARVALID a cycle later
+     - in the decision cycle, with ARVALID in the next
+   * - READING state
+     - a cycle after the request, only for the burst that reaches the page's
+       last line, and also while the compare holds its AR
+     - in the decision cycle, for every read that passes the compare
+   * - partial bursts
+     - a burst that ends inside the page leaves it WRITING or RESIDENT, so
+       the next launch can read on in the same page while the first burst
+       is out
+     - one burst per page in flight, and a partly read page goes back to
+       RESIDENT when its burst returns
+   * - next burst
+     - requested only after the previous AR handshake
+     - may be decided in the handshake cycle
+   * - slot release
+     - fill staging writes the last R beat a cycle after its handshake and
+       reports the release a cycle later, and the descriptor is FREE from
+       the cycle after that
+     - FREE in the cycle of the last R beat
+   * - AW and B
+     - AW at the earliest three cycles after the close, W after the AW, so B
+       is several cycles later
+     - AW in the cycle after the close and B in the next, which only adds
+       behaviour
+
+* The run times. The liveness run of the copy without fabric order takes 263
+  of its 300 seconds on one thread, so a busy machine can make it time out,
+  which fails ``make model``.
