@@ -140,7 +140,7 @@ module rpe_xcheck_tb;
                             $isunknown({fill_queue, fill_tag, fill_dwords, fill_data})};
 
   // resets
-  // Both pins are low from power-up. With +core_first the core pulse is the first CORE_RESET_CYCLES
+  // presetn is low from power-up. With +core_first rst_n is low too, for the first CORE_RESET_CYCLES
   // clk cycles, so the core leaves reset while the pclk side still holds its power-up state.
   // Otherwise the core pulse takes the last clk edges before presetn rises and ends just after it.
   localparam realtime APB_RELEASE = (APB_RESET_CYCLES - 0.5) * PCLK_PERIOD;
