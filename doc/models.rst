@@ -155,10 +155,13 @@ Results
 
 ``make model`` runs ``model/run.sh``, which builds each model with Rumur, and
 compiles the verifier with ``cc -O2 -mcx16``. It then runs the two models and
-their mutated copies in ``build/model/``, each verifier on one thread and two
-at a time (``MODEL_JOBS``). Every run has a limit of 300 seconds. The script
-fails if Rumur is not installed, if a model finds an error, or if a mutated
-copy does not fail with the expected message. A whole run took 5 minutes.
+their mutated copies in ``build/model/``, one verifier at a time
+(``MODEL_JOBS``). A run that explores every state uses two threads
+(``MODEL_THREADS``), and a mutated copy that stops at its first error uses
+one, which keeps its counterexample repeatable. Every run has a limit of 300
+seconds. The script fails if Rumur is not installed, if a model finds an
+error, or if a mutated copy does not fail with the expected message. A whole
+run took 7 min 42 s.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +178,7 @@ copy does not fail with the expected message. A whole run took 5 minutes.
    * - issue pipeline model
      - no error
      - 3,406,444
-     - 207
+     - 167
 
 Both models reach every cover point. In the pipeline model these include a
 forced close, a read due in the cycle between a page's AW and its WRITING
@@ -183,11 +186,15 @@ state, a read compared in the cycle its entry takes the B, a read of a page
 whose B completion has not reached the descriptor, a B completion that finds
 its page already READING, an AW waiting for a tracker entry, a beat held on a
 full ring and a beat held in the cycle of a ring reset. The pipeline model
-explores its states in 104 seconds and spends the rest on the liveness proof.
+explores its states in 63 seconds and spends the rest on the liveness proof,
+which Rumur runs on one thread.
 
 Before the WRITING state was delayed, the pipeline model had 2,592,756 states
 and took 144 seconds on one thread. The extra cycle holds the AW event in the
-state, which adds 31% to the states.
+state, which adds 31% to the states. With every run on one thread and two
+runs at a time, the liveness run of the copy without fabric order took 263
+and then 294 seconds, too close to the limit, so the full explorations now
+get two threads and run alone.
 
 Mutated copies
 ==============
@@ -243,7 +250,7 @@ the models. The other copies change one line.
    * - pipeline, no fabric order
      - the queue fabric may offer beats and launches in any order
      - deadlock, found both by deadlock detection (189,596 states) and by the
-       liveness property (3,780,384 states, 263 seconds)
+       liveness property (3,780,384 states, 215 seconds)
 
 Findings and decisions
 ======================
@@ -430,6 +437,6 @@ What the models leave out
      - AW in the cycle after the close and B in the next, which only adds
        behaviour
 
-* The run times. The liveness run of the copy without fabric order takes 263
-  of its 300 seconds on one thread, so a busy machine can make it time out,
-  which fails ``make model``.
+* Margin on the run times. The liveness run of the copy without fabric order
+  takes 215 of its 300 seconds, so a busy machine can still make it time
+  out, which fails ``make model``.

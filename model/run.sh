@@ -7,8 +7,9 @@ build_dir="$(dirname "$model_dir")/build/model"
 mkdir -p "$build_dir"
 cd "$build_dir"
 
-# verifiers at a time, one thread each
-max_jobs=${MODEL_JOBS:-2}
+# verifiers at a time, and threads for each full exploration
+max_jobs=${MODEL_JOBS:-1}
+threads=${MODEL_THREADS:-2}
 
 throttle() {
     while [ "$(jobs -pr | wc -l)" -ge "$max_jobs" ]; do
@@ -53,11 +54,15 @@ while IFS='|' read -r name model expect options script; do
         fi
     fi
 
-    # One thread also keeps a mutant's counterexample repeatable, since it stops at its first error.
+    # A mutant stops at its first error, so one thread keeps its counterexample repeatable.
+    job_threads=$threads
+    if [ "$expect" != "pass" ] && [ -z "$options" ]; then
+        job_threads=1
+    fi
     throttle
     (
         # shellcheck disable=SC2086
-        rumur --quiet --pack-state off --threads 1 $options --output "$name.c" "$name.m" < /dev/null
+        rumur --quiet --pack-state off --threads "$job_threads" $options --output "$name.c" "$name.m" < /dev/null
         cc -O2 -mcx16 -o "$name" "$name.c" -lpthread < /dev/null
     ) &
 done < "$jobs_file"
