@@ -194,7 +194,8 @@ and took 144 seconds on one thread. The extra cycle holds the AW event in the
 state, which adds 31% to the states. With every run on one thread and two
 runs at a time, the liveness run of the copy without fabric order took 263
 and then 294 seconds, too close to the limit, so the full explorations now
-get two threads and run alone.
+get two threads and run alone. It now takes 215 seconds, and a busy machine
+can still make it time out, which fails ``make model``.
 
 Mutated copies
 ==============
@@ -436,7 +437,3 @@ What the models leave out
        is several cycles later
      - AW in the cycle after the close and B in the next, which only adds
        behaviour
-
-* Margin on the run times. The liveness run of the copy without fabric order
-  takes 215 of its 300 seconds, so a busy machine can still make it time
-  out, which fails ``make model``.
