@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # Murphi models of the page-ordering protocol and their mutated copies
 set -eu
 
@@ -6,6 +6,16 @@ model_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir="$(dirname "$model_dir")/build/model"
 mkdir -p "$build_dir"
 cd "$build_dir"
+
+# verifiers at a time, and threads for each full exploration
+max_jobs=${MODEL_JOBS:-1}
+threads=${MODEL_THREADS:-2}
+
+throttle() {
+    while [ "$(jobs -pr | wc -l)" -ge "$max_jobs" ]; do
+        wait -n || true
+    done
+}
 
 if ! command -v rumur >/dev/null 2>&1; then
     echo "model/run.sh: rumur is not installed (Debian package rumur)" >&2
@@ -45,13 +55,14 @@ while IFS='|' read -r name model expect options script; do
     fi
 
     # A mutant stops at its first error, so one thread keeps its counterexample repeatable.
-    threads=""
+    job_threads=$threads
     if [ "$expect" != "pass" ] && [ -z "$options" ]; then
-        threads="--threads 1"
+        job_threads=1
     fi
+    throttle
     (
         # shellcheck disable=SC2086
-        rumur --quiet --pack-state off $threads $options --output "$name.c" "$name.m" < /dev/null
+        rumur --quiet --pack-state off --threads "$job_threads" $options --output "$name.c" "$name.m" < /dev/null
         cc -O2 -mcx16 -o "$name" "$name.c" -lpthread < /dev/null
     ) &
 done < "$jobs_file"
@@ -63,8 +74,9 @@ while IFS='|' read -r name model expect options script; do
     fi
 done < "$jobs_file"
 
-# run, all at once, each within the five-minute limit
+# run, each within the five-minute limit
 while IFS='|' read -r name model expect options script; do
+    throttle
     (
         start=$(date +%s)
         status=0
