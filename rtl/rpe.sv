@@ -149,6 +149,8 @@ module rpe
   // writeback and tracker
   logic                        tracker_free;
   logic [AXI_ID_BITS-1:0]      tracker_free_id;
+  logic                        wb_alloc_pending;
+  logic [AXI_ID_BITS-1:0]      wb_alloc_id;
   logic                        wb_alloc_valid;
   logic [PAGE_ADDR_BITS-1:0]   wb_alloc_page_addr;
   logic [DESC_BITS-1:0]        wb_alloc_desc;
@@ -328,6 +330,8 @@ module rpe
     .tail_release         (wb_tail_release),
     .tracker_free         (tracker_free),
     .tracker_free_id      (tracker_free_id),
+    .alloc_pending        (wb_alloc_pending),
+    .alloc_id             (wb_alloc_id),
     .alloc_valid          (wb_alloc_valid),
     .alloc_page_addr      (wb_alloc_page_addr),
     .alloc_desc           (wb_alloc_desc),
@@ -351,6 +355,8 @@ module rpe
     .scan_en         (scan_en),
     .free            (tracker_free),
     .free_id         (tracker_free_id),
+    .alloc_pending   (wb_alloc_pending),
+    .alloc_id        (wb_alloc_id),
     .alloc_valid     (wb_alloc_valid),
     .alloc_page_addr (wb_alloc_page_addr),
     .alloc_desc      (wb_alloc_desc),

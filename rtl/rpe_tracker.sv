@@ -1,7 +1,7 @@
 // Eviction tracker: holds every page write from its AW handshake until its B response, one entry
 // per AXI ID. It also issues the descriptor manager's page reads on AR, comparing each read's page
 // address with every valid entry in the cycle before ARVALID rises, so a read never passes a write
-// of the same page. Entries are cleared at the end of the B handshake cycle.
+// of the same page. Entries are cleared at the end of the cycle after the B handshake.
 module rpe_tracker
   import rpe_pkg::*;
 #(
@@ -13,6 +13,8 @@ module rpe_tracker
 
   output logic                      free,
   output logic [AXI_ID_BITS-1:0]    free_id,
+  input  logic                      alloc_pending,
+  input  logic [AXI_ID_BITS-1:0]    alloc_id,
   input  logic                      alloc_valid,
   input  logic [PAGE_ADDR_BITS-1:0] alloc_page_addr,
   input  logic [DESC_BITS-1:0]      alloc_desc,
@@ -39,6 +41,8 @@ module rpe_tracker
   localparam int PAGE_OFFSET_BITS = ADDR_BITS - PAGE_ADDR_BITS;
 
   logic                      response_fire;
+  logic                      response_valid;
+  logic [AXI_ID_BITS-1:0]    response_id;
   logic [DEPTH-1:0]          entry_valid;
   logic [DEPTH-1:0]          entry_hit;
   logic [DESC_BITS-1:0]      entry_desc [DEPTH];
@@ -46,7 +50,11 @@ module rpe_tracker
   assign response_fire = axi_bvalid && axi_bready;
 
   // entries
+  // The B and AW ports reach an entry only through flops or the D input of its valid bit. The
+  // entry registers are clocked while the AW that names the entry waits on the port, and an entry
+  // is released from the registered B response a cycle after the handshake.
   for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic                      pending;
     logic                      allocate;
     logic                      release_entry;
     logic                      gated_clk;
@@ -54,30 +62,29 @@ module rpe_tracker
     logic [PAGE_ADDR_BITS-1:0] page_addr;
     logic [DESC_BITS-1:0]      desc;
 
-    assign allocate = alloc_valid && free_id == AXI_ID_BITS'(e);
-    assign release_entry = response_fire && axi_bid == AXI_ID_BITS'(e);
+    assign pending = alloc_pending && alloc_id == AXI_ID_BITS'(e);
+    assign allocate = alloc_valid && pending;
+    assign release_entry = response_valid && response_id == AXI_ID_BITS'(e);
 
     rpe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (reset || allocate || release_entry),
+      .enable     (reset || pending),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
+      page_addr <= alloc_page_addr;
+      desc <= alloc_desc;
+    end
+
+    always_ff @(posedge clk) begin
       if (reset) begin
         valid <= 1'b0;
       end else if (allocate) begin
         valid <= 1'b1;
       end else if (release_entry) begin
         valid <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge gated_clk) begin
-      if (allocate) begin
-        page_addr <= alloc_page_addr;
-        desc <= alloc_desc;
       end
     end
 
@@ -98,7 +105,8 @@ module rpe_tracker
   always_comb begin
     candidates = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      candidates[e] = !entry_valid[e] && !(free && free_id == AXI_ID_BITS'(e));
+      candidates[e] = !entry_valid[e] && !(free && free_id == AXI_ID_BITS'(e))
+                   && !(alloc_pending && alloc_id == AXI_ID_BITS'(e));
     end
 
     for (int g = 0; g < GROUPS; g++) begin
@@ -132,8 +140,6 @@ module rpe_tracker
   end
 
   // write responses
-  logic                      response_valid;
-  logic [AXI_ID_BITS-1:0]    response_id;
   logic                      response_error;
   logic [DESC_BITS-1:0]      response_desc;
 
@@ -147,7 +153,8 @@ module rpe_tracker
   end
 
   // The descriptor is looked up a cycle after the handshake from the registered ID, so the port's
-  // input delay is not followed by a 64-way mux. A released entry cannot be reallocated that soon.
+  // input delay is not followed by a 64-way mux. An entry reloads only at the end of a cycle in
+  // which its AW waits, so the lookup still sees the answered write's descriptor.
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_bready <= 1'b0;

@@ -33,6 +33,8 @@ module rpe_writeback
 
   input  logic                           tracker_free,
   input  logic [AXI_ID_BITS-1:0]         tracker_free_id,
+  output logic                           alloc_pending,
+  output logic [AXI_ID_BITS-1:0]         alloc_id,
   output logic                           alloc_valid,
   output logic [PAGE_ADDR_BITS-1:0]      alloc_page_addr,
   output logic [DESC_BITS-1:0]           alloc_desc,
@@ -185,6 +187,8 @@ module rpe_writeback
     end
   end
 
+  assign alloc_pending = axi_awvalid;
+  assign alloc_id = axi_awid;
   assign alloc_valid = address_fire;
   assign alloc_page_addr = axi_awaddr[ADDR_BITS-1:PAGE_OFFSET_BITS];
   assign alloc_desc = address_desc;
@@ -325,8 +329,13 @@ module rpe_writeback
 
   // W channel
   // address_credit counts pages whose AW has gone out and whose last beat is not yet loaded.
+  // WREADY decides a load only in the D path, because the data gate is clocked ahead of the
+  // registers it feeds and cannot take a port input in its enable.
+  logic data_waiting;
+
   assign head_last = buffer_last[buffer_read_pointer];
-  assign write_load = buffer_count != 3'd0 && (!axi_wvalid || axi_wready) && address_credit != 4'd0;
+  assign data_waiting = buffer_count != 3'd0 && address_credit != 4'd0;
+  assign write_load = data_waiting && (!axi_wvalid || axi_wready);
   assign write_fire = axi_wvalid && axi_wready;
 
   always_ff @(posedge clk) begin
@@ -353,20 +362,22 @@ module rpe_writeback
 
   rpe_clock_gate u_data_gate (
     .clk        (clk),
-    .enable     (reset || write_load),
+    .enable     (reset || data_waiting),
     .test_enable(scan_en),
     .gated_clk  (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    axi_wdata <= buffer_data[buffer_read_pointer];
+    if (write_load) begin
+      axi_wdata <= buffer_data[buffer_read_pointer];
+    end
   end
 
   always_ff @(posedge data_clock) begin
     if (reset) begin
       axi_wstrb <= '0;
       axi_wlast <= 1'b0;
-    end else begin
+    end else if (write_load) begin
       for (int j = 0; j < DWORDS_PER_LINE; j++) begin
         axi_wstrb[4*j +: 4] <= {4{buffer_mask[buffer_read_pointer][j]}};
       end
