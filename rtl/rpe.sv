@@ -149,6 +149,8 @@ module rpe
   // writeback and tracker
   logic                        tracker_free;
   logic [AXI_ID_BITS-1:0]      tracker_free_id;
+  logic                        tracker_reuse_valid;
+  logic [AXI_ID_BITS-1:0]      tracker_reuse_id;
   logic                        wb_alloc_pending;
   logic [AXI_ID_BITS-1:0]      wb_alloc_id;
   logic                        wb_alloc_valid;
@@ -330,6 +332,8 @@ module rpe
     .tail_release         (wb_tail_release),
     .tracker_free         (tracker_free),
     .tracker_free_id      (tracker_free_id),
+    .reuse_valid          (tracker_reuse_valid),
+    .reuse_id             (tracker_reuse_id),
     .alloc_pending        (wb_alloc_pending),
     .alloc_id             (wb_alloc_id),
     .alloc_valid          (wb_alloc_valid),
@@ -355,6 +359,8 @@ module rpe
     .scan_en         (scan_en),
     .free            (tracker_free),
     .free_id         (tracker_free_id),
+    .reuse_valid     (tracker_reuse_valid),
+    .reuse_id        (tracker_reuse_id),
     .alloc_pending   (wb_alloc_pending),
     .alloc_id        (wb_alloc_id),
     .alloc_valid     (wb_alloc_valid),

@@ -13,6 +13,8 @@ module rpe_tracker
 
   output logic                      free,
   output logic [AXI_ID_BITS-1:0]    free_id,
+  output logic                      reuse_valid,
+  output logic [AXI_ID_BITS-1:0]    reuse_id,
   input  logic                      alloc_pending,
   input  logic [AXI_ID_BITS-1:0]    alloc_id,
   input  logic                      alloc_valid,
@@ -48,6 +50,8 @@ module rpe_tracker
   logic [DESC_BITS-1:0]      entry_desc [DEPTH];
 
   assign response_fire = axi_bvalid && axi_bready;
+  assign reuse_valid = response_fire;
+  assign reuse_id = axi_bid;
 
   // entries
   // The B and AW ports reach an entry only through flops or the D input of its valid bit. The

@@ -33,6 +33,8 @@ module rpe_writeback
 
   input  logic                           tracker_free,
   input  logic [AXI_ID_BITS-1:0]         tracker_free_id,
+  input  logic                           reuse_valid,
+  input  logic [AXI_ID_BITS-1:0]         reuse_id,
   output logic                           alloc_pending,
   output logic [AXI_ID_BITS-1:0]         alloc_id,
   output logic                           alloc_valid,
@@ -115,22 +117,24 @@ module rpe_writeback
 
   // write address
   // A page moves from the list into a one-entry address stage first, so the ring base addition
-  // starts from flops. AW is loaded from the stage no sooner than the cycle after the previous
-  // handshake anyway, because the tracker moves free_id only after an allocation.
+  // starts from flops. The stage reloads in the cycle after an issue, which costs nothing, because
+  // AW cannot issue again before the cycle after its handshake.
   logic [PAGE_POINTER_BITS-2:0] address_entry;
   logic                      stage_valid;
   logic [1:0]                stage_queue;
   logic [SLOT_BITS-1:0]      stage_slot;
   logic [6:0]                stage_lines;
   logic [PAGE_ADDR_BITS-1:0] slot_page_addr;
+  logic                      address_wait;
   logic                      address_issue;
   logic                      address_fire;
   logic                      address_clock;
   logic [DESC_BITS-1:0]      address_desc;
 
   assign address_entry = address_pointer[PAGE_POINTER_BITS-2:0];
-  assign address_issue = !axi_awvalid && stage_valid && tracker_free;
-  assign address_load = (!stage_valid || address_issue) && address_pointer != push_pointer;
+  assign address_wait = !axi_awvalid && stage_valid;
+  assign address_issue = address_wait && (tracker_free || reuse_valid);
+  assign address_load = !stage_valid && address_pointer != push_pointer;
   assign address_fire = axi_awvalid && axi_awready;
 
   always_ff @(posedge clk) begin
@@ -166,9 +170,12 @@ module rpe_writeback
     end
   end
 
+  // With every entry in use, the ID answered on B goes straight out on AW in the next cycle, which
+  // the full write rate at the longest B latency needs. The registers load in every waiting cycle,
+  // so B reaches them only through the ID select.
   rpe_clock_gate u_address_gate (
     .clk        (clk),
-    .enable     (reset || address_issue),
+    .enable     (reset || address_wait),
     .test_enable(scan_en),
     .gated_clk  (address_clock)
   );
@@ -180,7 +187,7 @@ module rpe_writeback
       axi_awlen <= '0;
       address_desc <= '0;
     end else begin
-      axi_awid <= tracker_free_id;
+      axi_awid <= tracker_free ? tracker_free_id : reuse_id;
       axi_awaddr <= {slot_page_addr, {PAGE_OFFSET_BITS{1'b0}}};
       axi_awlen <= 8'(stage_lines - 7'd1);
       address_desc <= {stage_queue, stage_slot};
