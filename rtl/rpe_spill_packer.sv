@@ -1,8 +1,8 @@
 // Spill packer: packs the record beats of four queues into each queue's dword stream, 8 dwords a
-// line and 256 dwords a page, in spill staging. Beats enter through a two-entry skid so that
-// spill_ready comes from a flop. In one cycle the head beat is framed by its queue's record size,
-// rotated to follow the queue's residue and merged with it. The completed line, the page events
-// and any forced close leave from one register stage in the next cycle.
+// line and 256 dwords a page, in spill staging. Beats enter two slots so that spill_ready comes
+// from a flop. In one cycle the beat of one slot is framed by its queue's record size, rotated to
+// follow the queue's residue and merged with it. The completed line, the page events and any
+// forced close leave from one register stage in the next cycle.
 module rpe_spill_packer
   import rpe_pkg::*;
 (
@@ -57,86 +57,123 @@ module rpe_spill_packer
 
   logic accept;
 
-  // input skid
+  // input slots
+  // Two slots take beats from the port. The packer works on one slot a cycle, normally the older.
+  // A beat that its own queue holds (full ring or configuration write) is passed by a beat of
+  // another queue in the other slot, so a beat taken on the port never waits for another queue.
+  logic [1:0]       slot_valid;
+  logic [1:0][1:0]  slot_queue;
+  logic [1:0]       slot_last;
+  line_t            slot_data [2];
+  logic [1:0]       slot_wait;
+  logic             older;
+  logic             pick;
+  logic             push;
+  logic [1:0]       slot_keep;
+  logic [1:0]       slot_take;
+  logic             target;
+  logic [1:0]       slot_valid_next;
+  logic [1:0][1:0]  slot_queue_next;
+  logic [1:0]       slot_wait_next;
+  logic             older_next;
+  logic             pick_next;
+  logic [QUEUES-1:0] queue_waits;
+
   logic       head_valid;
   logic [1:0] head_queue;
   logic       head_last;
   line_t      head_data;
-  logic       spare_valid;
-  logic [1:0] spare_queue;
-  logic       spare_last;
-  line_t      spare_data;
-  logic       push;
-  logic       head_from_spare;
-  logic       head_from_input;
-  logic       spare_from_input;
-  logic       head_valid_next;
-  logic       spare_valid_next;
-  logic       head_clock;
-  logic       spare_clock;
+
+  assign head_valid = slot_valid[pick];
+  assign head_queue = slot_queue[pick];
+  assign head_last = slot_last[pick];
+  assign head_data = slot_data[pick];
 
   assign push = spill_valid && spill_ready;
-  assign head_from_spare = accept && spare_valid;
-  assign head_from_input = push && !spare_valid && (!head_valid || accept);
-  assign spare_from_input = push && head_valid && !accept;
-  assign head_valid_next = head_from_spare || head_from_input || (head_valid && !accept);
-  assign spare_valid_next = spare_from_input || (spare_valid && !accept);
+  assign slot_keep[0] = slot_valid[0] && !(accept && !pick);
+  assign slot_keep[1] = slot_valid[1] && !(accept && pick);
+
+  // spill_ready promises a free slot, so a beat goes to slot 0 unless slot 0 stays full
+  assign target = slot_keep[0];
+  assign slot_take[0] = push && !target;
+  assign slot_take[1] = push && target;
+
+  for (genvar i = 0; i < 2; i++) begin : slot
+    logic       gated_clk;
+    logic [1:0] queue;
+    logic       last;
+    line_t      data;
+
+    assign slot_valid_next[i] = slot_keep[i] || slot_take[i];
+    assign slot_queue_next[i] = slot_take[i] ? spill_queue : slot_queue[i];
+
+    // held by its own queue: set when tried and refused, cleared once the queue may go on
+    always_comb begin
+      if (slot_take[i] || !slot_keep[i]) begin
+        slot_wait_next[i] = 1'b0;
+      end else if (pick == 1'(i) && head_valid && !accept) begin
+        slot_wait_next[i] = queue_waits[slot_queue[i]];
+      end else begin
+        slot_wait_next[i] = slot_wait[i] && !(slot_free[slot_queue[i]] && !cfg_hold[slot_queue[i]]);
+      end
+    end
+
+    // The gate opens whenever the port may deliver into this slot, so spill_valid stays out of it.
+    rpe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (reset || (spill_ready && target == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        queue <= '0;
+        last <= 1'b0;
+      end else begin
+        queue <= spill_queue;
+        last <= spill_last;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      data <= spill_data;
+    end
+
+    assign slot_queue[i] = queue;
+    assign slot_last[i] = last;
+    assign slot_data[i] = data;
+  end
+
+  // pick the older slot unless it waits for its queue and the younger holds another queue
+  always_comb begin
+    older_next = slot_keep[1] && (!slot_keep[0] || older);
+    if (!slot_valid_next[0]) begin
+      pick_next = 1'b1;
+    end else if (!slot_valid_next[1]) begin
+      pick_next = 1'b0;
+    end else if (slot_wait_next[older_next] && !slot_wait_next[!older_next]
+                 && slot_queue_next[0] != slot_queue_next[1]) begin
+      pick_next = !older_next;
+    end else begin
+      pick_next = older_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      slot_valid <= '0;
+      slot_wait <= '0;
+      older <= 1'b0;
+      pick <= 1'b0;
       spill_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      spill_ready <= cfg_valid && !(head_valid_next && spare_valid_next);
+      slot_valid <= slot_valid_next;
+      slot_wait <= slot_wait_next;
+      older <= older_next;
+      pick <= pick_next;
+      spill_ready <= cfg_valid && !(&slot_valid_next);
     end
-  end
-
-  rpe_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (reset || head_from_spare || head_from_input),
-    .test_enable(scan_en),
-    .gated_clk  (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    if (reset) begin
-      head_queue <= '0;
-      head_last <= 1'b0;
-    end else if (head_from_spare) begin
-      head_queue <= spare_queue;
-      head_last <= spare_last;
-    end else begin
-      head_queue <= spill_queue;
-      head_last <= spill_last;
-    end
-  end
-
-  always_ff @(posedge head_clock) begin
-    head_data <= head_from_spare ? spare_data : spill_data;
-  end
-
-  rpe_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (reset || spare_from_input),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    if (reset) begin
-      spare_queue <= '0;
-      spare_last <= 1'b0;
-    end else begin
-      spare_queue <= spill_queue;
-      spare_last <= spill_last;
-    end
-  end
-
-  always_ff @(posedge spare_clock) begin
-    spare_data <= spill_data;
   end
 
   // queue state
@@ -192,6 +229,7 @@ module rpe_spill_packer
     assign head_fits[q] = !cfg_hold[q] && (close_picked[q] ? fresh_fits[q] : beat_fits[q]);
 
     assign record_partial[q] = queue_beat[q] != 3'd0;
+    assign queue_waits[q] = cfg_hold[q] || (!slot_free[q] && (page_start[q] || close_picked[q]));
 
     assign close_fits[q] = close_request[q]
                         && queue_page_open[q]
@@ -250,7 +288,7 @@ module rpe_spill_packer
   logic [2:0] residue_next_count [QUEUES];
   logic [2:0] head_shift;
 
-  assign head_queue_next = head_from_spare ? spare_queue : (head_from_input ? spill_queue : head_queue);
+  assign head_queue_next = slot_queue_next[pick_next];
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
