@@ -5,7 +5,8 @@ Pitohui-RPE design review
 The plan was reviewed twice before the design work, by working concrete
 cases through it, and the table keeps every finding, its fix and the
 test or run that covers it (O, E and B from the first review, R from the
-second).
+second). The spill-side changes after RTL freeze were reviewed the same way
+(S).
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,32 @@ second).
        that a launch does not close early is full.
      - fullpage run with 56, 24, 40 and 52-dword records at B latency 511,
        switch run
+   * - S1
+     - Queue 3's ring is full and both beats of one of its 9-dword records
+       are taken, the first held on the ring and the second behind it. The
+       port then stays low, and a launch of queue 2 that comes before queue
+       3's next launch can never get its record.
+     - serious
+     - Not removed. A beat taken after a held beat of another queue passes
+       it, which fixes the one-beat case of the backpressure run at seed 59.
+       Two held beats still hold the port, and the ports do not show a full
+       ring, so the interface leaves the case to the queue fabric's own
+       count of ring pages.
+     - backpressure run at seed 59 for the one-beat case, none for two
+       held beats
+   * - S2
+     - While one beat waits on a full ring the other three queues get one
+       beat every two cycles, because only one input slot is left and
+       ``spill_ready`` is registered.
+     - minor
+     - The plan states that the full spill rate assumes no full ring. A
+       third slot used only beside a waiting beat would restore it, at about
+       260 flops.
+     - none, no run measures the rate with a full ring
+   * - S3
+     - With the B response registered before it frees the tracker entry,
+       the interface row for a B in the compare cycle no longer held.
+     - minor
+     - The row now gives the earliest ``axi_arvalid`` as three cycles after
+       the B handshake.
+     - hazard run with R one cycle after the AR

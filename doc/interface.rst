@@ -420,8 +420,17 @@ The engine frames records by S alone. A beat whose ``spill_last`` disagrees
 with S is still stored as S frames it and raises a framing error.
 
 ``spill_ready`` can be low in any cycle. It is low while the core is in reset
-and until it has its configuration again, while the ring of the beat's queue
-is full, and while spill staging has no free line.
+and until it has its configuration again, while spill staging has no free
+line, and while the engine holds two beats that cannot go on.
+
+A beat that needs a new page while its queue's ring is full waits in the
+engine until a slot of that queue is released, and so does a beat of a queue
+whose configuration write is being checked. A beat of another queue that the
+port takes meanwhile passes it, so a beat taken on the port never waits for
+another queue. Beats of one queue are always stored in their order. While one
+beat waits, the port takes at most one beat every two cycles. A second beat
+that cannot go on, such as the next beat of the same record, holds
+``spill_ready`` low for every queue until the first can go.
 
 Page writes
 ===========
@@ -711,8 +720,9 @@ An accepted write to ``RING_BASE_LO(q)``, ``RING_BASE_HI(q)`` or
 to slot 0. While the core handles a write to one of these four registers of
 queue q, the spill port takes no beat of queue q for about five core cycles,
 so that no page of q can open between the busy check and the new pointers.
-Beats of other queues queued behind such a beat wait too. A new record size applies to pages opened after the write, and
-records always leave the fill port with the size they were spilled with.
+Beats of other queues pass such a beat. A new record size applies to pages
+opened after the write, and records always leave the fill port with the size
+they were spilled with.
 
 Access timing
 -------------
@@ -788,8 +798,9 @@ with the outcome in each case.
        B response. Nothing is passed from spill staging to the fill side
        directly.
    * - a B response in the cycle in which a read is compared
-     - The tracker entry is still valid in that cycle, so the read waits and
-       is compared again in the next cycle.
+     - The tracker entry stays valid in that cycle and the next, so the read
+       waits. Its ``axi_arvalid`` rises three cycles after the B handshake at
+       the earliest.
    * - two launches needing one line
      - The line is read once and kept in fill staging for the second launch.
    * - two queues asking for the last free spill staging line
@@ -797,23 +808,27 @@ with the outcome in each case.
        their order on the port. The later beat waits with ``spill_ready``
        low.
    * - a full ring
-     - The beat that needs a new page of the full queue is held with
-       ``spill_ready`` low until a slot of that queue is released. Beats of
-       every other queue wait behind it.
+     - The beat that needs a new page of the full queue is held in the
+       engine until a slot of that queue is released. Beats of other queues
+       taken after it pass it. A second held beat keeps ``spill_ready`` low.
    * - several page writes in flight
      - B responses may return in any order, and each frees its own entry.
        Reads return in launch order.
    * - a launch and the records it needs
      - The order is free. A launch that arrives first waits for the records.
-   * - a launch waiting for records while a beat of another queue waits on
+   * - a launch waiting for records while beats of another queue wait on
        a full ring
-     - Nothing moves: the full ring drains only through a later launch, and
-       the waiting launch blocks the launches behind it. The queue fabric
-       must avoid this. While a launch it has sent still needs records not
-       yet taken on the spill port, it offers new beats only of the first
-       such launch's queue, and it sends such a launch only while no beat of
-       another queue waits on the spill port. The pipeline model in
-       Pitohui-RPE Murphi models found this case.
+     - One held beat is passed, and the waiting launch's records go in. With
+       two held beats (for example both beats of a 12-dword record of the
+       full queue) ``spill_ready`` stays low, and nothing moves: the full
+       ring drains only through a later launch, and the waiting launch
+       blocks the launches behind it. The engine does not remove this case,
+       and the ports do not show a full ring. The queue fabric must avoid
+       it from its own count of each ring's pages. While a launch it has
+       sent still needs records not yet taken on the spill port, it offers
+       new beats only of the first such launch's queue, and it sends such a
+       launch only while no beat of another queue waits on the spill port.
+       The pipeline model in Pitohui-RPE Murphi models found this case.
    * - a configuration write while the queue has traffic
      - The write gets PSLVERR and changes nothing, as the access rules say.
        A launch waiting for records of that queue keeps waiting and takes

@@ -153,6 +153,23 @@ dwords, so every cycle at most one full line goes into spill staging. A line
 is one access of all four banks at one row, because bank b holds bits
 64b+63 to 64b of every line.
 
+Beats from the port land in two input slots, which lets ``spill_ready`` come
+from a flop. The packer normally works on the older slot. A beat can be held
+by its own queue, when it needs a new page and the queue's ring has no free
+slot, or while a configuration write of its queue is checked. Such a beat is
+marked as waiting, and a beat of another queue in the other slot goes first.
+Beats of one queue always go in order. This keeps a beat that the port has
+taken from waiting behind another queue's full ring, which could otherwise
+hold back the very records that a launch of that other queue needs. The
+packer decides which slot it works on at the end of the previous cycle, so
+the rotate still starts from flops.
+
+The full spill rate assumes that no ring is full. While one slot holds a
+waiting beat the other queues get one beat every two cycles, because only one
+slot is left and ``spill_ready`` is registered. Two waiting beats, such as the
+two beats of one 12-dword record of the full queue, hold the port for every
+queue until a slot of that ring is released.
+
 Spill staging is a pool of 128 lines handed out one at a time from a free
 list, with a link per line, so a page is a list of up to 32 lines. A page is
 closed only when it is full or when a launch needs its records. We never
@@ -168,8 +185,12 @@ tail-line buffer of four entries, one per queue. The partial line waits there
 and leaves as the burst's last W beat.
 
 Each page write takes a tracker entry in the cycle its AW issues, and the
-entry index is the AWID. The B response frees the entry at the end of the
-cycle in which it arrives.
+entry index is the AWID. The B response is registered and frees the entry at
+the end of the next cycle. When every entry is in use, the writeback puts the
+ID just answered on B straight onto AW in the cycle after the B handshake.
+The entry is then reloaded at the end of that cycle, after the answered
+write's descriptor has been read out for the B error mark, the resident
+state and the error log.
 
 Fill side
 ---------
@@ -438,7 +459,11 @@ B latency counts from the AW handshake to the B handshake. A full page is 32
 W beats, so at full rate an AW issues every 32 cycles. Page i issues its AW in
 cycle 32i and frees its entry after cycle 32i + L, where L is the B latency.
 Page i + D needs an entry in cycle 32(i + D), which gives the full-rate
-condition
+condition below. It holds only if the AW of page i + D can issue in the cycle
+right after the B of page i. Issuing from the freed entry through the
+tracker's free search takes three cycles, which at 511 cycles carried 16
+pages per 514 cycles and filled the spill staging pool. The writeback
+therefore reuses the answered ID directly.
 
    L <= 32 x ``TRACKER_DEPTH`` - 1
 
@@ -538,7 +563,30 @@ The RTL is frozen at ``TRACKER_DEPTH`` = 16. Synthesis gives 68,208 cells,
 which is 9,549 um2 of cells with scan flops, about 70 um2 of taps and 3,311 um2
 of macros. At 54% the core is 141.264 um wide and 169.560 um high, and the die
 144.936 um by 173.880 um. A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The spill side changed after freeze as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``rpe_spill_packer``
+     - two input slots, and a beat held by its own queue is passed by
+       another queue's beat
+     - deadlock in the backpressure run at seed 59, a queue 2 record taken
+       behind a queue 3 beat on a full ring
+   * - ``rpe_writeback``, ``rpe_tracker``
+     - the ID answered on B goes out on AW in the next cycle when no entry
+       is free
+     - fullpage at seeds 21, 33, 34, 36 and 57 lost 2 to 10 spill cycles,
+       because an ID came back to AW three cycles after its B
+   * - ``rpe_writeback``, ``rpe_tracker``, ``rpe_spill_packer``
+     - clock-gate enables taken from flops, with the port handshake in the
+       registers' D path
+     - ``axi_wready`` reached the W data gate's enable in the same cycle,
+       setup -30.6 ps at SS with the gate clocked 193 ps early
 
 Data enters and leaves on opposite edges, so the block is cut into vertical
 bands from west to east. The widths below are for the 120 um estimate.
@@ -675,6 +723,16 @@ enable is ``scan_en``, and its enable includes the domain's reset so that a
 synchronous reset reaches the registers behind it. The clock tree of ``clk``
 drives the staging macros' clock pins from the same tree as the registers,
 and meets the clock slew limit at SS.
+
+No port input drives a clock-gate enable in the same cycle. A gate sits
+ahead of the clock tree of its bank, so its clock pin is about 190 ps early
+and an input with a 455 ps budget cannot reach its enable in time. Where a
+handshake decides whether a bank loads, the gate is enabled from a registered
+condition and the handshake selects the new or the held value in the D path,
+or the port is registered first. The W data register, for example, is clocked
+while a line and an AW credit are waiting, and ``axi_wready`` only chooses
+between the next line and the held one. The reset pins reach the enables
+only through the synchronizers' test-mode bypass, outside ``func``.
 
 There are eight scan chains, seven on ``clk`` and one on ``pclk``. No chain
 mixes clocks, and no chain ends on the first stage of a synchronizer. The
