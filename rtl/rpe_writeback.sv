@@ -33,6 +33,10 @@ module rpe_writeback
 
   input  logic                           tracker_free,
   input  logic [AXI_ID_BITS-1:0]         tracker_free_id,
+  input  logic                           reuse_valid,
+  input  logic [AXI_ID_BITS-1:0]         reuse_id,
+  output logic                           alloc_pending,
+  output logic [AXI_ID_BITS-1:0]         alloc_id,
   output logic                           alloc_valid,
   output logic [PAGE_ADDR_BITS-1:0]      alloc_page_addr,
   output logic [DESC_BITS-1:0]           alloc_desc,
@@ -113,22 +117,24 @@ module rpe_writeback
 
   // write address
   // A page moves from the list into a one-entry address stage first, so the ring base addition
-  // starts from flops. AW is loaded from the stage no sooner than the cycle after the previous
-  // handshake anyway, because the tracker moves free_id only after an allocation.
+  // starts from flops. The stage reloads in the cycle after an issue, which costs nothing, because
+  // AW cannot issue again before the cycle after its handshake.
   logic [PAGE_POINTER_BITS-2:0] address_entry;
   logic                      stage_valid;
   logic [1:0]                stage_queue;
   logic [SLOT_BITS-1:0]      stage_slot;
   logic [6:0]                stage_lines;
   logic [PAGE_ADDR_BITS-1:0] slot_page_addr;
+  logic                      address_wait;
   logic                      address_issue;
   logic                      address_fire;
   logic                      address_clock;
   logic [DESC_BITS-1:0]      address_desc;
 
   assign address_entry = address_pointer[PAGE_POINTER_BITS-2:0];
-  assign address_issue = !axi_awvalid && stage_valid && tracker_free;
-  assign address_load = (!stage_valid || address_issue) && address_pointer != push_pointer;
+  assign address_wait = !axi_awvalid && stage_valid;
+  assign address_issue = address_wait && (tracker_free || reuse_valid);
+  assign address_load = !stage_valid && address_pointer != push_pointer;
   assign address_fire = axi_awvalid && axi_awready;
 
   always_ff @(posedge clk) begin
@@ -164,9 +170,12 @@ module rpe_writeback
     end
   end
 
+  // With every entry in use, the ID answered on B goes straight out on AW in the next cycle, which
+  // the full write rate at the longest B latency needs. The registers load in every waiting cycle,
+  // so B reaches them only through the ID select.
   rpe_clock_gate u_address_gate (
     .clk        (clk),
-    .enable     (reset || address_issue),
+    .enable     (reset || address_wait),
     .test_enable(scan_en),
     .gated_clk  (address_clock)
   );
@@ -178,13 +187,15 @@ module rpe_writeback
       axi_awlen <= '0;
       address_desc <= '0;
     end else begin
-      axi_awid <= tracker_free_id;
+      axi_awid <= tracker_free ? tracker_free_id : reuse_id;
       axi_awaddr <= {slot_page_addr, {PAGE_OFFSET_BITS{1'b0}}};
       axi_awlen <= 8'(stage_lines - 7'd1);
       address_desc <= {stage_queue, stage_slot};
     end
   end
 
+  assign alloc_pending = axi_awvalid;
+  assign alloc_id = axi_awid;
   assign alloc_valid = address_fire;
   assign alloc_page_addr = axi_awaddr[ADDR_BITS-1:PAGE_OFFSET_BITS];
   assign alloc_desc = address_desc;
@@ -325,8 +336,13 @@ module rpe_writeback
 
   // W channel
   // address_credit counts pages whose AW has gone out and whose last beat is not yet loaded.
+  // WREADY decides a load only in the D path, because the data gate is clocked ahead of the
+  // registers it feeds and cannot take a port input in its enable.
+  logic data_waiting;
+
   assign head_last = buffer_last[buffer_read_pointer];
-  assign write_load = buffer_count != 3'd0 && (!axi_wvalid || axi_wready) && address_credit != 4'd0;
+  assign data_waiting = buffer_count != 3'd0 && address_credit != 4'd0;
+  assign write_load = data_waiting && (!axi_wvalid || axi_wready);
   assign write_fire = axi_wvalid && axi_wready;
 
   always_ff @(posedge clk) begin
@@ -353,20 +369,22 @@ module rpe_writeback
 
   rpe_clock_gate u_data_gate (
     .clk        (clk),
-    .enable     (reset || write_load),
+    .enable     (reset || data_waiting),
     .test_enable(scan_en),
     .gated_clk  (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    axi_wdata <= buffer_data[buffer_read_pointer];
+    if (write_load) begin
+      axi_wdata <= buffer_data[buffer_read_pointer];
+    end
   end
 
   always_ff @(posedge data_clock) begin
     if (reset) begin
       axi_wstrb <= '0;
       axi_wlast <= 1'b0;
-    end else begin
+    end else if (write_load) begin
       for (int j = 0; j < DWORDS_PER_LINE; j++) begin
         axi_wstrb[4*j +: 4] <= {4{buffer_mask[buffer_read_pointer][j]}};
       end
