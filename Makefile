@@ -334,40 +334,184 @@ ir-picture: | $(CHECKS)
 	python3 flow/scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(CHECKS)/ir_vdd.png --nominal 0.63 --full-scale-mv 15.12 --scale 3
 	python3 flow/scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(CHECKS)/ir_vss.png --nominal 0 --full-scale-mv 15.12 --scale 3
 
-# hand-off views
+# hand-off views, each with its own check against the design it came from
+.PHONY: views-check views-check-selftest views-check-gds views-check-gds-selftest views-check-lef \
+	views-check-lef-selftest views-check-liberty views-check-liberty-selftest views-check-netlist \
+	views-check-netlist-selftest views-check-spef views-check-spef-selftest views-check-sdc \
+	views-check-sdc-selftest views-check-bumps views-check-bumps-selftest views-check-ir views-check-ir-selftest
+
 VIEWS := build/views$(if $(filter $(BUILD),$(FINAL)),,/$(notdir $(FINAL)))
+VIEW_WORK := $(VIEWS)/work
+VIEW_SELFTEST := $(VIEW_WORK)/selftest
 VIEW_CORNERS := SS FF
-VIEW_FILES := $(VIEWS)/rpe.gds $(VIEWS)/rpe.lef $(VIEWS)/rpe.v $(VIEWS)/rpe_func.sdc $(VIEWS)/rpe_shift.sdc \
-	$(VIEWS)/rpe_bumps.csv $(VIEWS)/rpe_ir.rpt $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.spef)
+VIEW_MODES := func shift
+VIEW_OPENROAD := openroad -threads 3 -exit -no_init
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/rpe_$(mode)_%.sdc))
+VIEW_FILES := $(VIEWS)/rpe.gds $(VIEWS)/rpe.lef $(VIEWS)/rpe.v $(VIEW_SDCS) $(VIEWS)/rpe_bumps.csv \
+	$(VIEWS)/rpe_ir.rpt $(VIEWS)/rpe_ir_vdd.png $(VIEWS)/rpe_ir_vss.png \
+	$(VIEW_CORNERS:%=$(VIEWS)/rpe_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.spef)
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
 
 views: $(VIEW_FILES)
 
-$(VIEWS):
+$(VIEWS) $(VIEW_WORK) $(VIEW_SELFTEST):
 	mkdir -p $@
 
+# copies of what sign-off judged
 $(VIEWS)/rpe.gds: $(FINAL)/final.gds | $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/rpe.v: $(FINAL)/final.v | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rpe_%.sdc: flow/rpe/rpe_%.sdc | $(VIEWS)
-	cp $< $@
-
 $(VIEWS)/rpe_bumps.csv: flow/rpe/bumps.csv | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rpe.lef: $(FINAL)/final.odb flow/views/abstract.tcl | $(VIEWS)
-	FINAL_DB=$< LEF=$@ $(CHECK_OPENROAD) -log $(VIEWS)/abstract.log flow/views/abstract.tcl > /dev/null \
-		|| { tail -20 $(VIEWS)/abstract.log; exit 1; }
+$(VIEWS)/rpe.lef: $(FINAL)/final.odb flow/views/abstract.tcl flow/lib/bumps.tcl flow/rpe/bumps.csv | $(VIEW_WORK)
+	FINAL_DB=$< LEF=$@ BUMPS=flow/rpe/bumps.csv $(VIEW_OPENROAD) -log $(VIEW_WORK)/abstract.log flow/views/abstract.tcl \
+		> /dev/null || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 
-$(VIEWS)/rpe_model.sdc: flow/rpe/rpe_func.sdc flow/views/model_sdc.tcl | $(VIEWS)
+# ASAP7 has one set of extraction rules, so the two corners' files are equal.
+$(VIEWS)/rpe_%.spef: $(FINAL)/final.odb flow/checks/extract.tcl | $(VIEW_WORK)
+	FINAL_DB=$< SPEF=$@ $(VIEW_OPENROAD) -log $(VIEW_WORK)/extract_$*.log flow/checks/extract.tcl > /dev/null \
+		|| { tail -5 $(VIEW_WORK)/extract_$*.log; exit 1; }
+
+# Integration SDC per mode and corner, port budgets counted from the clock
+# ports, with the port slacks under the source SDC for the check
+INTEGRATION_SDC = MODE=$(1) CORNER=$(2) FINAL_DB=$(FINAL)/final.odb SPEF=$(VIEWS)/rpe_$(2).spef SDC=$(3) \
+	SLACKS=$(VIEW_WORK)/$(notdir $(basename $(3))).source $(VIEW_OPENROAD) -log $(VIEW_WORK)/$(notdir $(basename $(3))).log \
+	flow/views/integration_sdc.tcl > /dev/null || { tail -20 $(VIEW_WORK)/$(notdir $(basename $(3))).log; exit 1; }
+SDC_SCRIPTS := flow/views/integration_sdc.tcl flow/views/port_slack.tcl $(FINAL)/final.odb
+
+$(VIEWS)/rpe_func_%.sdc: flow/rpe/rpe_func.sdc $(VIEWS)/rpe_%.spef $(SDC_SCRIPTS) | $(VIEW_WORK)
+	$(call INTEGRATION_SDC,func,$*,$@)
+
+$(VIEWS)/rpe_shift_%.sdc: flow/rpe/rpe_shift.sdc $(VIEWS)/rpe_%.spef $(SDC_SCRIPTS) | $(VIEW_WORK)
+	$(call INTEGRATION_SDC,shift,$*,$@)
+
+# timing models, one corner a session
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEW_WORK)/rpe_model_%.sdc)
+
+$(VIEW_WORK)/rpe_model_%.sdc: $(VIEWS)/rpe_func_%.sdc flow/views/model_sdc.tcl | $(VIEW_WORK)
 	tclsh flow/views/model_sdc.tcl $< $@
 
-$(VIEWS)/rpe_%.lib $(VIEWS)/rpe_%.spef: $(FINAL)/final.odb $(VIEWS)/rpe_model.sdc flow/views/timing_model.tcl
-	CORNER=$* VIEWS=$(VIEWS) FINAL_DB=$< $(CHECK_OPENROAD) -log $(VIEWS)/model_$*.log flow/views/timing_model.tcl > /dev/null \
-		|| { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+$(VIEWS)/rpe_%.lib: $(FINAL)/final.odb $(VIEW_WORK)/rpe_model_%.sdc $(VIEWS)/rpe_%.spef flow/views/timing_model.tcl
+	CORNER=$* FINAL_DB=$< SDC=$(VIEW_WORK)/rpe_model_$*.sdc SPEF=$(VIEWS)/rpe_$*.spef LIB=$@ \
+		$(VIEW_OPENROAD) -log $(VIEW_WORK)/model_$*.log flow/views/timing_model.tcl > /dev/null \
+		|| { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
 
 # Sign-off's drop at 1.0 times peak power with the 1.25 times figures beside it
-$(VIEWS)/rpe_ir.rpt: FORCE | $(VIEWS)
+$(VIEWS)/rpe_ir.rpt: $(SIGNOFF_REPORT) $(FINAL)/final.odb flow/checks/ir_scaled.py | $(VIEWS)
 	python3 flow/checks/ir_scaled.py $(SIGNOFF_OUT) --odb $(FINAL)/final.odb --report $@ --no-bar
+
+$(VIEWS)/rpe_ir_vdd.png: $(SIGNOFF_REPORT) flow/scripts/ir_map.py | $(VIEWS)
+	python3 flow/scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $@ --nominal 0.63 --full-scale-mv 15.12 --scale 3
+
+$(VIEWS)/rpe_ir_vss.png: $(SIGNOFF_REPORT) flow/scripts/ir_map.py | $(VIEWS)
+	python3 flow/scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv $@ --nominal 0 --full-scale-mv 15.12 --scale 3
+
+# Own checks of the views. Each self-test hands its check one bad input,
+# which the check must refuse.
+views-check: views-check-gds views-check-lef views-check-liberty views-check-netlist views-check-spef \
+	views-check-sdc views-check-bumps views-check-ir
+
+views-check-selftest: views-check-gds-selftest views-check-lef-selftest views-check-liberty-selftest \
+	views-check-netlist-selftest views-check-spef-selftest views-check-sdc-selftest views-check-bumps-selftest \
+	views-check-ir-selftest
+
+# expects to fail: runs a check on a bad input and passes only on its refusal
+REFUSED = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): passed $(4)"; exit 1; fi; \
+	grep -q "$(5)" $(2) || { cat $(2); echo "$(3): failed on $(4), but not as expected"; exit 1; }; \
+	echo "$(3) refused $(4)"
+
+COPY_CHECK := python3 tests/views/check_copy.py --report $(SIGNOFF_REPORT) --config $(CONFIG)
+
+views-check-gds: $(VIEWS)/rpe.gds
+	$(COPY_CHECK) $< --same $(FINAL)/final.gds --signed gds=$< --passed drc lvs
+
+views-check-gds-selftest: $(VIEWS)/rpe.gds | $(VIEW_SELFTEST)
+	python3 tests/views/flip_byte.py $< $(VIEW_SELFTEST)/rpe.gds
+	$(call REFUSED,$(COPY_CHECK) $(VIEW_SELFTEST)/rpe.gds --same $(FINAL)/final.gds --signed gds=$(VIEW_SELFTEST)/rpe.gds \
+		--passed drc lvs,$(VIEW_SELFTEST)/gds.log,views-check-gds,a GDS with one byte changed,FAIL)
+
+views-check-netlist: $(VIEWS)/rpe.v
+	$(COPY_CHECK) $< --same $(SIGNOFF_OUT)/layout/final.v --signed odb=$(FINAL)/final.odb --passed equiv
+
+views-check-netlist-selftest: $(VIEWS)/rpe.v | $(VIEW_SELFTEST)
+	sed '0,/BUFx2_ASAP7_75t_R /s//BUFx3_ASAP7_75t_R /' $< > $(VIEW_SELFTEST)/rpe.v
+	$(call REFUSED,$(COPY_CHECK) $(VIEW_SELFTEST)/rpe.v --same $(SIGNOFF_OUT)/layout/final.v \
+		--signed odb=$(FINAL)/final.odb --passed equiv,$(VIEW_SELFTEST)/netlist.log,views-check-netlist,\
+		a netlist with one buffer resized,FAIL)
+
+views-check-spef: $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.spef)
+	$(foreach corner,$(VIEW_CORNERS),$(COPY_CHECK) $(VIEWS)/rpe_$(corner).spef --same $(SIGNOFF_OUT)/parasitics/$(corner).spef \
+		--skip-prefix '*DATE' --signed odb=$(FINAL)/final.odb --passed parasitics;)
+
+views-check-spef-selftest: $(VIEWS)/rpe_SS.spef | $(VIEW_SELFTEST)
+	sed '0,/^\*D_NET \(\S*\) \(\S*\)$$/s//*D_NET \1 9\2/' $< > $(VIEW_SELFTEST)/rpe_SS.spef
+	$(call REFUSED,$(COPY_CHECK) $(VIEW_SELFTEST)/rpe_SS.spef --same $(SIGNOFF_OUT)/parasitics/SS.spef --skip-prefix '*DATE' \
+		--signed odb=$(FINAL)/final.odb --passed parasitics,$(VIEW_SELFTEST)/spef.log,views-check-spef,\
+		a SPEF with one net's capacitance changed,FAIL)
+
+views-check-bumps: $(VIEWS)/rpe_bumps.csv
+	python3 tests/views/check_bumps.py $< --config $(CONFIG) --report $(SIGNOFF_REPORT)
+
+views-check-bumps-selftest: $(VIEWS)/rpe_bumps.csv | $(VIEW_SELFTEST)
+	awk -F, '!done && $$3 == "VDD" { $$3 = "VSS"; done = 1 } !done && $$3 == "VSS" { $$3 = "VDD" } 1' OFS=, $< \
+		> $(VIEW_SELFTEST)/rpe_bumps.csv
+	$(call REFUSED,python3 tests/views/check_bumps.py $(VIEW_SELFTEST)/rpe_bumps.csv --config $(CONFIG) \
+		--report $(SIGNOFF_REPORT),$(VIEW_SELFTEST)/bumps.log,views-check-bumps,a map with the first bump on the wrong rail,FAIL)
+
+views-check-ir: $(VIEWS)/rpe_ir.rpt $(VIEWS)/rpe_ir_vdd.png $(VIEWS)/rpe_ir_vss.png
+	python3 tests/views/check_ir.py $< --config $(CONFIG) --report $(SIGNOFF_REPORT) --odb $(FINAL)/final.odb \
+		--pictures $(VIEWS)/rpe_ir_vdd.png $(VIEWS)/rpe_ir_vss.png
+
+views-check-ir-selftest: $(VIEWS)/rpe_ir.rpt | $(VIEW_SELFTEST)
+	awk '$$1 == "VDD" { $$2 = sprintf("%.2f", $$2 + 10) } 1' $< > $(VIEW_SELFTEST)/rpe_ir.rpt
+	$(call REFUSED,python3 tests/views/check_ir.py $(VIEW_SELFTEST)/rpe_ir.rpt --config $(CONFIG) --report $(SIGNOFF_REPORT) \
+		--odb $(FINAL)/final.odb --pictures $(VIEWS)/rpe_ir_vdd.png $(VIEWS)/rpe_ir_vss.png,$(VIEW_SELFTEST)/ir.log,\
+		views-check-ir,a report with the VDD drop raised by 10 mV,FAIL)
+
+LEF_CHECK = FINAL_DB=$(FINAL)/final.odb LEF=$(1) BUMPS=flow/rpe/bumps.csv REPORT=$(2) \
+	$(VIEW_OPENROAD) -log $(basename $(2)).log tests/views/check_lef.tcl > /dev/null
+
+views-check-lef: $(VIEWS)/rpe.lef | $(VIEW_WORK)
+	$(call LEF_CHECK,$<,$(VIEW_WORK)/lef.rpt) || { cat $(VIEW_WORK)/lef.rpt; exit 1; }
+	cat $(VIEW_WORK)/lef.rpt
+
+views-check-lef-selftest: $(VIEWS)/rpe.lef | $(VIEW_SELFTEST)
+	awk '/^  PIN spill_valid$$/ { pin = 1 } pin && /RECT/ { $$3 += 0.216; $$5 += 0.216; pin = 0; \
+		$$0 = sprintf("        RECT  %.3f %.3f %.3f %.3f ;", $$2, $$3, $$4, $$5) } 1' $< > $(VIEW_SELFTEST)/rpe.lef
+	$(call REFUSED,$(call LEF_CHECK,$(VIEW_SELFTEST)/rpe.lef,$(VIEW_SELFTEST)/lef.rpt) && cat $(VIEW_SELFTEST)/lef.rpt,\
+		$(VIEW_SELFTEST)/lef.log,views-check-lef,an abstract with spill_valid moved by one pin pitch,FAIL.*spill_valid)
+
+# Port slacks under each integration SDC against those under the source SDC
+SDC_CHECK = MODE=$(1) CORNER=$(2) FINAL_DB=$(FINAL)/final.odb SPEF=$(VIEWS)/rpe_$(2).spef SDC=$(3) SLACKS=$(4).view \
+	$(VIEW_OPENROAD) -log $(4).log tests/views/sdc_slacks.tcl > /dev/null || { tail -5 $(4).log; exit 1; }; \
+	python3 tests/views/compare_slacks.py $(VIEW_WORK)/rpe_$(1)_$(2).source $(4).view --sdc $(3)
+
+views-check-sdc: $(VIEW_SDCS)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(call SDC_CHECK,$(mode),$(corner),$(VIEWS)/rpe_$(mode)_$(corner).sdc,$(VIEW_WORK)/rpe_$(mode)_$(corner));))
+
+views-check-sdc-selftest: $(VIEWS)/rpe_func_SS.sdc | $(VIEW_SELFTEST)
+	sed 's/-max \[expr {360 + /-max [expr {340 + /' $< > $(VIEW_SELFTEST)/rpe_func_SS.sdc
+	$(call REFUSED,$(call SDC_CHECK,func,SS,$(VIEW_SELFTEST)/rpe_func_SS.sdc,$(VIEW_SELFTEST)/rpe_func_SS),\
+		$(VIEW_SELFTEST)/sdc.log,views-check-sdc,an SDC with the west input budget cut to 340 ps,FAIL)
+
+# Liberty arcs against flat timing of sample ports at the same corner
+LIBERTY_CHECK = CORNER=$(1) FINAL_DB=$(FINAL)/final.odb SPEF=$(VIEWS)/rpe_$(1).spef SDC=$(VIEW_WORK)/rpe_model_$(1).sdc \
+	ARCS=$(VIEW_WORK)/flat_arcs_$(1).txt $(VIEW_OPENROAD) -log $(VIEW_WORK)/flat_arcs_$(1).log tests/views/flat_arcs.tcl \
+	> /dev/null || { tail -5 $(VIEW_WORK)/flat_arcs_$(1).log; exit 1; }
+
+$(VIEW_WORK)/flat_arcs_%.txt: $(FINAL)/final.odb $(VIEW_WORK)/rpe_model_%.sdc $(VIEWS)/rpe_%.spef tests/views/flat_arcs.tcl
+	$(call LIBERTY_CHECK,$*)
+
+views-check-liberty: $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.lib) $(VIEW_CORNERS:%=$(VIEW_WORK)/flat_arcs_%.txt)
+	$(foreach corner,$(VIEW_CORNERS),python3 tests/views/check_liberty.py $(VIEWS)/rpe_$(corner).lib \
+		$(VIEW_WORK)/flat_arcs_$(corner).txt;)
+
+views-check-liberty-selftest: $(VIEWS)/rpe_SS.lib $(VIEW_WORK)/flat_arcs_SS.txt | $(VIEW_SELFTEST)
+	python3 tests/views/shift_arc.py $< $(VIEW_SELFTEST)/rpe_SS.lib axi_wready setup_rising 10
+	$(call REFUSED,python3 tests/views/check_liberty.py $(VIEW_SELFTEST)/rpe_SS.lib $(VIEW_WORK)/flat_arcs_SS.txt,\
+		$(VIEW_SELFTEST)/liberty.log,views-check-liberty,a model with the axi_wready setup 10 ps short,FAIL.*axi_wready)

@@ -1,7 +1,7 @@
-# Functional SDC for the timing models, without the input drivers
+# Integration SDC of one corner for the timing model, without the input drivers
 
-# write_timing_model counts an input's driving cell into every arc from that
-# input, so the models are written with ideal input transitions.
+# write_timing_model counts an input's driving cell, the clock port's too,
+# into every arc from that input, so the models see ideal input transitions.
 lassign $argv source target
 set channel [open $source]
 set lines [split [read $channel] "\n"]
@@ -15,6 +15,9 @@ foreach line $lines {
         continue
     }
     lappend kept $line
+}
+if {!$dropped} {
+    error "$source sets no driving cell, so it is not the SDC this script expects"
 }
 
 set channel [open $target w]
