@@ -444,8 +444,9 @@ views-check-netlist-selftest: $(VIEWS)/rpe.v | $(VIEW_SELFTEST)
 		a netlist with one buffer resized,FAIL)
 
 views-check-spef: $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.spef)
-	$(foreach corner,$(VIEW_CORNERS),$(COPY_CHECK) $(VIEWS)/rpe_$(corner).spef --same $(SIGNOFF_OUT)/parasitics/$(corner).spef \
-		--skip-prefix '*DATE' --signed odb=$(FINAL)/final.odb --passed parasitics;)
+	status=0; $(foreach corner,$(VIEW_CORNERS),$(COPY_CHECK) $(VIEWS)/rpe_$(corner).spef \
+		--same $(SIGNOFF_OUT)/parasitics/$(corner).spef --skip-prefix '*DATE' --signed odb=$(FINAL)/final.odb \
+		--passed parasitics || status=1;) exit $$status
 
 views-check-spef-selftest: $(VIEWS)/rpe_SS.spef | $(VIEW_SELFTEST)
 	sed '0,/^\*D_NET \(\S*\) \(\S*\)$$/s//*D_NET \1 9\2/' $< > $(VIEW_SELFTEST)/rpe_SS.spef
@@ -482,17 +483,20 @@ views-check-lef: $(VIEWS)/rpe.lef | $(VIEW_WORK)
 views-check-lef-selftest: $(VIEWS)/rpe.lef | $(VIEW_SELFTEST)
 	awk '/^  PIN spill_valid$$/ { pin = 1 } pin && /RECT/ { $$3 += 0.216; $$5 += 0.216; pin = 0; \
 		$$0 = sprintf("        RECT  %.3f %.3f %.3f %.3f ;", $$2, $$3, $$4, $$5) } 1' $< > $(VIEW_SELFTEST)/rpe.lef
-	$(call REFUSED,$(call LEF_CHECK,$(VIEW_SELFTEST)/rpe.lef,$(VIEW_SELFTEST)/lef.rpt) && cat $(VIEW_SELFTEST)/lef.rpt,\
-		$(VIEW_SELFTEST)/lef.log,views-check-lef,an abstract with spill_valid moved by one pin pitch,FAIL.*spill_valid)
+	if $(call LEF_CHECK,$(VIEW_SELFTEST)/rpe.lef,$(VIEW_SELFTEST)/lef.rpt); then \
+		cat $(VIEW_SELFTEST)/lef.rpt; echo "views-check-lef: passed an abstract with spill_valid moved"; exit 1; fi
+	grep "FAIL.*spill_valid" $(VIEW_SELFTEST)/lef.rpt | cut -c1-160
+	@echo "views-check-lef refused an abstract with spill_valid moved by one pin pitch"
 
 # Port slacks under each integration SDC against those under the source SDC
-SDC_CHECK = MODE=$(1) CORNER=$(2) FINAL_DB=$(FINAL)/final.odb SPEF=$(VIEWS)/rpe_$(2).spef SDC=$(3) SLACKS=$(4).view \
-	$(VIEW_OPENROAD) -log $(4).log tests/views/sdc_slacks.tcl > /dev/null || { tail -5 $(4).log; exit 1; }; \
+SDC_CHECK = { MODE=$(1) CORNER=$(2) FINAL_DB=$(FINAL)/final.odb SPEF=$(VIEWS)/rpe_$(2).spef SDC=$(3) SLACKS=$(4).view \
+	$(VIEW_OPENROAD) -log $(4).log tests/views/sdc_slacks.tcl > /dev/null || { tail -5 $(4).log; false; } } && \
 	python3 tests/views/compare_slacks.py $(VIEW_WORK)/rpe_$(1)_$(2).source $(4).view --sdc $(3)
 
 views-check-sdc: $(VIEW_SDCS)
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-		$(call SDC_CHECK,$(mode),$(corner),$(VIEWS)/rpe_$(mode)_$(corner).sdc,$(VIEW_WORK)/rpe_$(mode)_$(corner));))
+	status=0; $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(call SDC_CHECK,$(mode),$(corner),$(VIEWS)/rpe_$(mode)_$(corner).sdc,$(VIEW_WORK)/check_$(mode)_$(corner)) \
+		|| status=1;)) exit $$status
 
 views-check-sdc-selftest: $(VIEWS)/rpe_func_SS.sdc | $(VIEW_SELFTEST)
 	sed 's/-max \[expr {360 + /-max [expr {340 + /' $< > $(VIEW_SELFTEST)/rpe_func_SS.sdc
@@ -508,8 +512,8 @@ $(VIEW_WORK)/flat_arcs_%.txt: $(FINAL)/final.odb $(VIEW_WORK)/rpe_model_%.sdc $(
 	$(call LIBERTY_CHECK,$*)
 
 views-check-liberty: $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.lib) $(VIEW_CORNERS:%=$(VIEW_WORK)/flat_arcs_%.txt)
-	$(foreach corner,$(VIEW_CORNERS),python3 tests/views/check_liberty.py $(VIEWS)/rpe_$(corner).lib \
-		$(VIEW_WORK)/flat_arcs_$(corner).txt;)
+	status=0; $(foreach corner,$(VIEW_CORNERS),python3 tests/views/check_liberty.py $(VIEWS)/rpe_$(corner).lib \
+		$(VIEW_WORK)/flat_arcs_$(corner).txt || status=1;) exit $$status
 
 views-check-liberty-selftest: $(VIEWS)/rpe_SS.lib $(VIEW_WORK)/flat_arcs_SS.txt | $(VIEW_SELFTEST)
 	python3 tests/views/shift_arc.py $< $(VIEW_SELFTEST)/rpe_SS.lib axi_wready setup_rising 10
