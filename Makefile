@@ -420,9 +420,9 @@ views-check-selftest: views-check-gds-selftest views-check-lef-selftest views-ch
 	views-check-ir-selftest
 
 # expects to fail: runs a check on a bad input and passes only on its refusal
-REFUSED = if $(1) > $(2) 2>&1; then cat $(2); echo "$(3): passed $(4)"; exit 1; fi; \
-	grep -q "$(5)" $(2) || { cat $(2); echo "$(3): failed on $(4), but not as expected"; exit 1; }; \
-	echo "$(3) refused $(4)"
+REFUSED = if $(1) > $(2) 2>&1; then cat $(2); echo "$(strip $(3)): passed $(strip $(4))"; exit 1; fi; \
+	grep -q "$(5)" $(2) || { cat $(2); echo "$(strip $(3)): failed on $(strip $(4)), but not as expected"; exit 1; }; \
+	echo "$(strip $(3)) refused $(strip $(4))"
 
 COPY_CHECK := python3 tests/views/check_copy.py --report $(SIGNOFF_REPORT) --config $(CONFIG)
 
@@ -481,12 +481,12 @@ views-check-lef: $(VIEWS)/rpe.lef | $(VIEW_WORK)
 	cat $(VIEW_WORK)/lef.rpt
 
 views-check-lef-selftest: $(VIEWS)/rpe.lef | $(VIEW_SELFTEST)
-	awk '/^  PIN spill_valid$$/ { pin = 1 } pin && /RECT/ { $$3 += 0.216; $$5 += 0.216; pin = 0; \
+	awk '/^  PIN spill_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.216; $$5 += 0.216; pin = 0; \
 		$$0 = sprintf("        RECT  %.3f %.3f %.3f %.3f ;", $$2, $$3, $$4, $$5) } 1' $< > $(VIEW_SELFTEST)/rpe.lef
 	if $(call LEF_CHECK,$(VIEW_SELFTEST)/rpe.lef,$(VIEW_SELFTEST)/lef.rpt); then \
 		cat $(VIEW_SELFTEST)/lef.rpt; echo "views-check-lef: passed an abstract with spill_valid moved"; exit 1; fi
 	grep "FAIL.*spill_valid" $(VIEW_SELFTEST)/lef.rpt | cut -c1-160
-	@echo "views-check-lef refused an abstract with spill_valid moved by one pin pitch"
+	@echo "views-check-lef refused an abstract with spill_valid moved 0.216 um"
 
 # Port slacks under each integration SDC against those under the source SDC
 SDC_CHECK = { MODE=$(1) CORNER=$(2) FINAL_DB=$(FINAL)/final.odb SPEF=$(VIEWS)/rpe_$(2).spef SDC=$(3) SLACKS=$(4).view \
@@ -518,4 +518,4 @@ views-check-liberty: $(VIEW_CORNERS:%=$(VIEWS)/rpe_%.lib) $(VIEW_CORNERS:%=$(VIE
 views-check-liberty-selftest: $(VIEWS)/rpe_SS.lib $(VIEW_WORK)/flat_arcs_SS.txt | $(VIEW_SELFTEST)
 	python3 tests/views/shift_arc.py $< $(VIEW_SELFTEST)/rpe_SS.lib axi_wready setup_rising 10
 	$(call REFUSED,python3 tests/views/check_liberty.py $(VIEW_SELFTEST)/rpe_SS.lib $(VIEW_WORK)/flat_arcs_SS.txt,\
-		$(VIEW_SELFTEST)/liberty.log,views-check-liberty,a model with the axi_wready setup 10 ps short,FAIL.*axi_wready)
+		$(VIEW_SELFTEST)/liberty.log,views-check-liberty,a model with the axi_wready setup 10 ps short,off  axi_wready rise_constraint)

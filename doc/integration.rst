@@ -7,145 +7,372 @@ abuts its west edge, and the memory fabric, which it reaches through an AXI4
 manager port on its east edge. Configuration comes over APB on the north
 edge, together with the clocks, resets and test pins. These notes list what
 the chip has to provide and respect around the block. The ports and
-registers themselves are specified in Pitohui-RPE interface.
+registers themselves are specified in Pitohui-RPE interface, and the views
+that the chip team receives are described in Pitohui-RPE hand-off views.
 
-Clocks and resets
-=================
+Figures that come from a run (insertion delays, power, IR drop, chain
+lengths) are gathered in the last section, Figures, with the run that made
+them, and the other sections refer to them by name.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 22 22 44
 
    * - Pin
-     - What to provide
+     - Functional use
+     - Scan test
+     - Notes
    * - ``clk``
-     - 1.1 GHz in functional use, 100 MHz in scan test
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+     - core clock, drives the port registers of the west and east edges and
+       the ten SRAM macros
    * - ``pclk``
-     - 200 MHz in functional use with no phase relation to ``clk``,
-       100 MHz in scan test
+     - 200 MHz (5 ns)
+     - 100 MHz
+     - APB clock, with no phase relation to ``clk``
+
+Both clocks are buffered inside the block, so the chip delivers each one to
+its pin and treats the pin as one sink with the block's insertion delay. The
+insertion delay at the port registers, their spread and the reference
+register's arrival are listed per corner under Figures. The Liberty models
+give the range of insertion delay over every register as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
+
+The block's tree clocks gated branches later than free ones, so the
+port registers of ``clk`` spread wider than the specification's 5% of the
+period. Until that is fixed, a chip that balances its own flops to the mean
+insertion delay must allow for the spread in its hold margins on the west
+and east edges.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Pin
+     - Minimum low
+     - What it resets
    * - ``rst_n``
-     - active-low core reset, asynchronous, for at least the minimum
-       length in Pitohui-RPE interface, section Resets
+     - 4 ``clk`` cycles
+     - the core: staging, descriptors, ring pointers, tracker, launch
+       table, counters, interrupt state and the core's copy of the
+       configuration
    * - ``presetn``
-     - active-low APB reset, asynchronous, for at least its minimum length
-   * - ``test_mode``
-     - 0 in functional use, 1 in scan test
-   * - ``scan_en``
-     - 0 in functional use, the shift enable in scan test
+     - 4 ``pclk`` cycles
+     - the APB side and its copy of the configuration
 
-Either reset may be asserted alone at any time. Each is synchronized inside
-the block, so the chip needs no synchronizer of its own for them.
-
-Resetting the fabrics with the core
------------------------------------
+Both resets are active low and asynchronous at the pins. Each goes through a
+two-flop synchronizer into a synchronous reset of its domain, so its clock
+must run while the pin is low, and the chip needs no synchronizer of its own.
+Either reset may be asserted alone at any time, and no order is required
+between the two. At power-up both are held low together for their minimum
+lengths with both clocks running, and they may be released in either order.
+Each synchronized reset ends two or three cycles after its pin rises, and
+the ready outputs stay low until then. After a core reset the core fetches
+its configuration from the APB side again, so ``spill_ready`` and
+``launch_ready`` stay low a few cycles longer. The full rules are in
+Pitohui-RPE interface, section Resets.
 
 A core reset drops every AXI transaction in flight and the position of every
 record in the packer. The memory fabric's AXI port must therefore be reset
 with ``rst_n``, so that it owes the engine no B or R beats once the reset
-ends. Otherwise an old B response could free a tracker entry that a new write
-already holds. The queue fabric's spill, fill and launch ports must be reset
-with ``rst_n`` too, and the queue fabric must restart each queue at a record
-boundary, because a record cut by the reset would shift the framing of every
-later record of that queue. Records spilled and launches sent before the
-reset are lost with it, so the queue fabric starts every queue afresh.
+ends. Otherwise an old B response could free a tracker entry that a new
+write already holds. The queue fabric's spill, fill and launch ports must be
+reset with ``rst_n`` as well (see Queue fabric).
 
-Queue fabric
+With ``test_mode`` at 1 both pins drive their domain's reset directly, past
+the synchronizers, and a reset takes effect at the next edge of its clock.
+
+Port budgets
 ============
 
-The spill port holds a beat whose queue has a full ring until a slot of that
-queue is released, and beats of every other queue wait behind it. A full
-ring drains only through a launch, so the queue fabric must not let a launch
-wait on records that sit behind such a beat. While a launch it has sent
-still needs records not yet taken on the spill port, it offers new beats
-only of the first such launch's queue, and it sends such a launch only while
-no beat of another queue waits on the spill port. Pitohui-RPE interface
-lists the case under its ordering rules.
+Each port is timed against one clock with the specification's budget, which
+is the part of the period that the chip may use outside the block. A budget
+counts from the clock as it arrives at the block's registers, not at the
+clock pin. If the chip's own flops see the clock at the same moment as the
+block's registers, the chip has the whole budget for its wire and logic. The
+``-min`` side is 0, so an input must not change before the block's
+registers have been clocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 26
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget
+     - Mode
+   * - west
+     - ``spill_*``, ``fill_*``, ``launch_*``
+     - ``clk``
+     - 360 ps
+     - functional
+   * - east
+     - ``axi_*``
+     - ``clk``
+     - 455 ps
+     - functional
+   * - north
+     - ``apb_*``
+     - ``pclk``
+     - 2.25 ns
+     - functional
+   * - north
+     - ``scan_in``, ``scan_out`` (chain 7 on ``pclk``), ``scan_en``,
+       ``test_mode``
+     - both
+     - 2.25 ns
+     - scan shift
+
+Every input is budgeted as driven by a ``BUFx2_ASAP7_75t_R`` and every
+output as loaded by 4 fF. ``rst_n`` and ``presetn`` are asynchronous and
+have no budget, and inside the block each reaches its synchronizer within
+one cycle of its domain. The
+integration SDC of each mode and corner states the budgets against the clock
+pins, with the reference register's arrival added (Pitohui-RPE hand-off
+views, section Constraints for integration).
 
 Memory fabric
 =============
 
 The AXI fields that the engine does not drive are tied as the table in
-Pitohui-RPE interface, section AXI fields tied by integration, gives. All
-reads use ARID 0, so the fabric returns R data in request order, which is
-what the fill side relies on. Every beat is one 32-byte line in an INCR
-burst of at most 32 beats, and no burst crosses a 1 KB boundary.
+Pitohui-RPE interface, section AXI fields tied by integration, gives. Every
+read uses ARID 0, so the fabric must return R data in request order, and the
+fill side relies on that order. Every beat is one 32-byte line in an INCR
+burst of at most 32 beats, and no burst crosses a 1 KB boundary. B responses
+may come back in any order, and ``axi_bready`` is high whenever the core is
+out of reset.
 
 Full write rate holds for full pages as long as the B latency, counted from
-the AW handshake to the B handshake, stays within the tracker bound in
-Pitohui-RPE plan, section Tracker sizing. At the depth of 16 that the trial
-synthesis set, that is 511 cycles. A longer B latency only slows the spill side.
+the AW handshake to the B handshake, stays within 32 x ``TRACKER_DEPTH`` - 1
+cycles. At the depth of 16 that the block is built with, the memory fabric
+must answer every write within 511 ``clk`` cycles. A longer B latency only
+slows the spill side and loses no data.
 
 Queue fabric
 ============
 
-The spill port takes the beats of the four queues in any interleaving. The
-consumer rebuilds a record from ``fill_dwords``, because a record may leave in
-more beats than its size needs when an R beat is late.
+The spill port takes the beats of the four queues interleaved at any beat,
+since the engine keeps each queue's place in its current record, and
+``spill_last`` marks the last beat of every record. The fill port delivers
+each record from lane 0 and may split it into more beats than its size needs
+when an R beat is late, so the consumer rebuilds a record from
+``fill_dwords`` and ``fill_last``.
 
-Launches are served in arrival order, and a launch waits for records that
-have not been spilled yet. If such a launch is at the head while the spill
-port is held by the full ring of another queue, neither can move, because
-that ring drains only through a later launch. The queue fabric should
-therefore launch only records it has already spilled, or size the rings so
-that none fills while a launch is waiting.
+Launch intents are served strictly in arrival order, all queues together.
+A launch of N records of a queue delivers the next N records of that queue's
+stream, starting where its previous launch stopped. A launch may arrive
+before its records. It then waits for them, and every launch behind it waits
+too.
+
+After a core reset the queue fabric must restart every queue at a record
+boundary, because a record cut by the reset would shift the framing of every
+later record of that queue. Records spilled and launches sent before the
+reset are lost with it, and the first launch after the reset starts at the
+first record spilled after it.
 
 Software changes the ring base, ring size and record size of a queue only
 while the queue is idle. The engine refuses other writes with PSLVERR.
+
+Full rings
+----------
+
+.. note::
+
+   Placeholder. The spill port's rule for a full ring is being revised in
+   Pitohui-RPE interface, section Ordering rules, and these items will be
+   replaced by it.
+
+   * What the spill port does with a beat whose queue's ring is full.
+   * Which beats of other queues may pass that beat, if any.
+   * What the queue fabric must do so that a waiting launch never holds up
+     the launch that drains the full ring.
+
+Scan
+====
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 run on ``clk`` and chain 7 on ``pclk``, and their lengths are
+listed under Figures. Every scan flop is an ``SDFHx1``, which shifts through
+its inverting output, so the polarity at ``scan_out`` follows the parity of
+the chain's length and inverters (``make scan-sim`` lists both for each
+chain).
+
+In scan test ``test_mode`` is 1 and both clocks run at 100 MHz. ``scan_en``
+high shifts and low captures, and it also enables every clock gate. The
+resets act directly, without their synchronizers. In functional use
+``test_mode`` and ``scan_en`` are tied to 0 and ``scan_in`` may be tied low.
+The chains exist only in the netlist from the flow, since the RTL ties
+``scan_out`` low.
 
 Power and bumps
 ===============
 
 The block has one supply, VDD (0.63 V at the slow corner), and ground, VSS.
 The package places bumps on a 50 um grid over the block, alternating VDD and
-VSS in a checkerboard. The bump map is committed with the block and is the
-only feed of its grid, with each source on its own rail's M9 straps under a
-pad. The chip must place the block on the bump grid at the offset that the
-bump map states. M8 and M9 inside the block carry power only.
+VSS in a checkerboard, with 16 um pads. The block's bump map holds twelve
+bumps, six for each rail, with the first VDD bump 36.0 um right of and
+9.0 um above the die's lower-left corner. The chip must place the block so
+that this point lies on a VDD bump of the package grid, which puts every
+other bump of the map on the grid too.
 
-The block is one level, so it takes the whole static IR drop budget of 3% of
-the supply at 1.25 times peak power. A chip level above it would have to
-share that budget out between the levels, since their drops add.
+The bumps are the only feed of the block's grid. Its VDD and VSS pins are
+the M9 straps of each rail under its own pads, and M8 and M9 inside the
+block carry power only, so the chip routes no signal over the block on
+those layers.
 
-Scan
-====
-
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 run on ``clk`` and chain 7 on ``pclk``. In scan test
-``test_mode`` is 1, both clocks run at 100 MHz, ``scan_en`` high shifts and
-low captures, and ``rst_n`` and ``presetn`` act directly, without their
-synchronizers. In functional use ``test_mode`` and ``scan_en`` are 0 and
-``scan_in`` may be tied low. The RTL ties ``scan_out`` low, and the chains
-exist only in the netlist from the flow.
+Each of the ten SRAM macros is counted at the specification's 3 mW, which
+stands in for a power model of the memories. The block's power on the
+workload and its static IR drop are listed under Figures. The drop limit is
+3% of 0.63 V (18.9 mV) at 1.25 times peak power. Sign-off's drop counts from
+ideal supplies at the bumps, so the bumps, the package and the chip's own
+supply network must share the rest of the 3%, listed under Figures as the
+block's share of the budget.
 
 Hand-off views
 ==============
 
-The Makefile will build the hand-off views from a clean checkout into the
-build directory. The targets are not in place yet, and no view has been built.
+``make views`` writes the views from the final database into build/views,
+and ``make views-check`` compares each one with the design it came from.
+Pitohui-RPE hand-off views lists each file, how it is made and what it rests
+on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 30 50
 
    * - View
+     - Files
      - Contents
-   * - GDS
-     - the routed layout
-   * - LEF
-     - the abstract, with pins on their edges and routing obstructions
-   * - Liberty
-     - the timing model, one file for each corner (SS, TT and FF)
+   * - layout
+     - ``rpe.gds``
+     - the routed layout that sign-off's DRC and LVS judged, with the macros
+       as empty cells
+   * - abstract
+     - ``rpe.lef``
+     - signal pins at the layout's pin shapes, supply pins on M9 under the
+       bumps, obstructions on every metal
+   * - timing model
+     - ``rpe_SS.lib``, ``rpe_FF.lib``
+     - functional mode, one corner per file
    * - netlist
-     - the final Verilog netlist with the scan chains
-   * - SPEF
-     - the extracted parasitics, one file for each corner
-   * - SDC
-     - the constraints, one file for each mode (``func`` and ``shift``)
+     - ``rpe.v``
+     - the final netlist with the scan chains
+   * - parasitics
+     - ``rpe_SS.spef``, ``rpe_FF.spef``
+     - the extracted parasitics, one file per corner
+   * - constraints
+     - ``rpe_func_SS.sdc``, ``rpe_func_FF.sdc``, ``rpe_shift_SS.sdc``,
+       ``rpe_shift_FF.sdc``
+     - the SDC of each mode and corner, naming only ports and clocks
    * - bump map
-     - the VDD and VSS bump positions and pad size that feed the grid
-   * - IR report
-     - the static drop on each rail at peak power, and scaled by 1.25
+     - ``rpe_bumps.csv``
+     - VDD and VSS bump positions and pad size
+   * - IR drop
+     - ``rpe_ir.rpt``, ``rpe_ir_vdd.png``, ``rpe_ir_vss.png``
+     - each rail's static drop at 1.0 and 1.25 times peak power, and the
+       drop maps
 
-The staging and table macros have only typical Liberty views, so the
-block's Liberty model and every figure timed through the macros are
-estimates.
+The staging and table macros have only typical Liberty views and the kit's
+placeholder LEFs, so the timing model, the insertion delays, the power and
+the IR drop are estimates until the real memories' views replace them. The
+models' clock-to-output arcs also leave out the block's own wire from a port
+buffer to its pin, as Pitohui-RPE hand-off views, section Timing model,
+explains, so they are optimistic where that wire is long.
+
+Figures
+=======
+
+The figures below come from the frozen design's routed run: the flow of
+``33a784d``, with its sign-off by ``make signoff`` at ``ce7343c``, recorded
+in runs/signoff.csv and in Frozen RTL: routed layout and whole sign-off. The reference register arrivals come from
+``make views`` on the same final database. The block is not signed off. Its
+open items, such as the setup and hold misses and the port register spread,
+stand in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Made by
+   * - ``clk`` insertion delay, mean of the port registers
+     - 341.6 ps
+     - 202.5 ps
+     - sign-off, clocks
+   * - ``clk`` port registers, largest distance from that mean (bar 45.5 ps,
+       open)
+     - 76.3 ps
+     - 53.2 ps
+     - sign-off, clocks
+   * - ``pclk`` insertion delay, mean of the port registers
+     - 175.3 ps
+     - 98.0 ps
+     - sign-off, clocks
+   * - ``pclk`` port registers, largest distance from that mean
+     - 8.2 ps
+     - 3.1 ps
+     - sign-off, clocks
+   * - ``clk`` reference register, early and late arrival
+     - 317.06, 366.15 ps
+     - 189.06, 216.02 ps
+     - ``make views``
+   * - ``pclk`` reference register, early and late arrival
+     - 162.27, 192.41 ps
+     - 90.35, 105.62 ps
+     - ``make views``
+   * - ``clk`` insertion over every register, rising, without derates
+     - 239 to 399 ps
+     - 144 to 249 ps
+     - ``make views`` (Liberty model)
+   * - ``pclk`` insertion over every register, rising, without derates
+     - 129 to 150 ps
+     - 79 to 88 ps
+     - ``make views`` (Liberty model)
+   * - worst functional setup and hold slack (open)
+     - setup -35.4 ps
+     - hold -12.3 ps
+     - sign-off, slack
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Made by
+   * - power on the workload at SS, with 3 mW for each macro
+     - 49.5 mW
+     - sign-off, power
+   * - static IR drop at 1.0 times peak power, VDD and VSS
+     - 11.00 mV (1.75%), 9.50 mV (1.51%)
+     - sign-off, ir
+   * - the same scaled to 1.25 times
+     - 13.75 mV (2.18%), 11.88 mV (1.89%)
+     - ``make ir-scaled``
+   * - block's share of the 18.9 mV budget, VDD and VSS
+     - 73%, 63%
+     - from the row above
+   * - left for bumps, package and chip supply, VDD and VSS
+     - 5.15 mV, 7.02 mV
+     - from the row above
+   * - scan chain lengths, chains 0 to 6 on ``clk``
+     - one of 1,698 and six of 1,697 flops
+     - ``make scan-sim``
+   * - scan chain length, chain 7 on ``pclk``
+     - 300 flops
+     - ``make scan-sim``
+
+The port register figures are sign-off's, which places each register at the
+midpoint of its early and late arrival. The reference register is the
+register whose arrival lies nearest that mean, and its early and late
+arrivals are the numbers in the integration SDC of that corner.
