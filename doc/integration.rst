@@ -70,14 +70,19 @@ Resets
 Both resets are active low and asynchronous at the pins. Each goes through a
 two-flop synchronizer into a synchronous reset of its domain, so its clock
 must run while the pin is low, and the chip needs no synchronizer of its own.
-Either reset may be asserted alone at any time, and no order is required
-between the two. At power-up both are held low together for their minimum
-lengths with both clocks running, and they may be released in either order.
-Each synchronized reset ends two or three cycles after its pin rises, and
-the ready outputs stay low until then. After a core reset the core fetches
-its configuration from the APB side again, so ``spill_ready`` and
-``launch_ready`` stay low a few cycles longer. The full rules are in
-Pitohui-RPE interface, section Resets.
+Either reset may be asserted alone at any time. Each synchronized reset ends
+two or three cycles after its pin rises, and the ready outputs stay low
+until then. After a core reset the core fetches its configuration from the
+APB side again, so ``spill_ready`` and ``launch_ready`` stay low a few
+cycles longer. The full rules are in Pitohui-RPE interface, section Resets.
+
+At power-up both are held low together for their minimum lengths with both
+clocks running, and ``rst_n`` is released last, at or after ``presetn``.
+The design also recovers from the other order, since a configuration write
+that the core picks up from the APB side's power-up state is undone when the
+core fetches its configuration again. That order has not been shown clean in
+four-state simulation of the routed netlist, however, whereas ``rst_n`` last
+has.
 
 A core reset drops every AXI transaction in flight and the position of every
 record in the packer. The memory fabric's AXI port must therefore be reset

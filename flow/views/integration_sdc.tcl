@@ -50,8 +50,8 @@ foreach line $lines {
         continue
     }
     if {[regexp {^source /opt/signoff/sdc.tcl$} $line]} {
-        lappend kept "# Port delays count from the clock ports. Each one adds the clock's arrival"
-        lappend kept "# at the block's reference register at $corner, early and late."
+        lappend kept "# Port delays count from the clock ports, with the clock's early and late"
+        lappend kept "# arrival at the block's reference register at $corner folded in."
         continue
     }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
