@@ -189,16 +189,21 @@ while the queue is idle. The engine refuses other writes with PSLVERR.
 Full rings
 ----------
 
-.. note::
+A beat that needs a new page while its queue's ring is full waits inside
+the engine until the queue's launch releases a slot. A beat of another queue
+taken meanwhile passes it, so one held beat never stops the other queues,
+although the port then takes at most one beat every two cycles. A second
+held beat (for example the second beat of a 12-dword record of the full
+queue) holds ``spill_ready`` low for every queue until the first can go.
 
-   Placeholder. The spill port's rule for a full ring is being revised in
-   Pitohui-RPE interface, section Ordering rules, and these items will be
-   replaced by it.
-
-   * What the spill port does with a beat whose queue's ring is full.
-   * Which beats of other queues may pass that beat, if any.
-   * What the queue fabric must do so that a waiting launch never holds up
-     the launch that drains the full ring.
+The ports do not show a full ring, so the queue fabric must keep that second
+case from meeting a launch that is short of records. While a launch it has
+sent still needs records not yet taken on the spill port, it offers new
+beats only of that launch's queue, and it sends such a launch only while no
+beat of another queue waits on the spill port. It must also not offer a
+second beat of a queue whose ring its own page count shows as full while
+such a launch may follow. Pitohui-RPE interface, section Ordering rules,
+gives the cases.
 
 Scan
 ====
