@@ -191,10 +191,8 @@ module rpe
   logic [LINE_INDEX_BITS-1:0]  staged_read_index;
   logic [LINE_BITS-1:0]        staged_read_data;
   logic [1:0]                  staged_free_valid;
-  logic [1:0][LINE_INDEX_BITS-1:0] staged_free_index;
   logic                        unpack_starve;
   logic                        unpack_split;
-  logic                        unpack_load_saved;
 
   rpe_apb_regs u_apb_regs (
     .pclk               (pclk),
@@ -453,11 +451,9 @@ module rpe
     .read_enable          (staged_read_enable),
     .read_index           (staged_read_index),
     .read_data            (staged_read_data),
-    .line_free_valid      (staged_free_valid),
-    .line_free_index      (staged_free_index),
     .starve               (unpack_starve),
     .split_grant          (unpack_split),
-    .load_saved           (unpack_load_saved),
+    .launch_done          (launch_done),
     .fill_ready           (fill_ready),
     .axi_rvalid           (axi_rvalid),
     .axi_rready           (axi_rready),
@@ -486,10 +482,8 @@ module rpe
     .read_index           (staged_read_index),
     .read_data            (staged_read_data),
     .line_free_valid      (staged_free_valid),
-    .line_free_index      (staged_free_index),
     .starve               (unpack_starve),
     .split_grant          (unpack_split),
-    .load_saved           (unpack_load_saved),
     .fill_valid           (fill_valid),
     .fill_ready           (fill_ready),
     .fill_queue           (fill_queue),

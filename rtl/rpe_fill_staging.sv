@@ -1,9 +1,10 @@
-// Fill staging takes R beats into a pool of 128 lines spread over four two-port banks, bank b
-// holding bits 64b+63:64b of every line, and lists the lines in arrival order for the unpacker.
+// Fill staging takes R beats into a ring of 128 lines spread over four two-port banks, bank b
+// holding bits 64b+63:64b of every line, and hands them to the unpacker in arrival order.
 // A line is registered at the east edge, written a cycle later and readable the cycle after.
 // A beat planner walks the bursts and launches up to two lines ahead of R, one line a cycle even
-// across a launch switch, and works out how many unpacker cycles each line will take, so that
-// axi_rready admits a line only when its first fill beat can still leave within the latency bound.
+// across a launch switch, and works out how many unpacker cycles each line will take. While the
+// consumer is ready and the next line belongs to the launch being delivered, axi_rready admits it
+// only when its first fill beat can still leave within the latency bound; otherwise R fills the ring.
 module rpe_fill_staging
   import rpe_pkg::*;
 (
@@ -38,11 +39,9 @@ module rpe_fill_staging
   input  logic                          read_enable,
   input  logic [LINE_INDEX_BITS-1:0]    read_index,
   output logic [LINE_BITS-1:0]          read_data,
-  input  logic [1:0]                    line_free_valid,
-  input  logic [1:0][LINE_INDEX_BITS-1:0] line_free_index,
   input  logic                          starve,
   output logic                          split_grant,
-  input  logic                          load_saved,
+  input  logic                          launch_done,
   input  logic                          fill_ready,
 
   input  logic                          axi_rvalid,
@@ -53,15 +52,14 @@ module rpe_fill_staging
 );
 
   localparam int BURST_DEPTH = 8;
-  localparam int ORDER_DEPTH = 8;
   localparam int LAUNCH_DEPTH = 4;
 
   // earliest first fill beat, in cycles from now, of a line taken now, of a line taken last
   // cycle and of a held line; and the bound from the R handshake to the first fill beat
-  localparam logic [6:0] LINE_FIRST_BEAT = 7'd4;
-  localparam logic [6:0] TAKEN_FIRST_BEAT = 7'd3;
-  localparam logic [6:0] HELD_FIRST_BEAT = 7'd2;
-  localparam logic [6:0] LATENCY_BOUND = 7'd6;
+  localparam logic [11:0] LINE_FIRST_BEAT = 12'd4;
+  localparam logic [11:0] TAKEN_FIRST_BEAT = 12'd3;
+  localparam logic [11:0] HELD_FIRST_BEAT = 12'd2;
+  localparam logic [11:0] LATENCY_BOUND = 12'd6;
 
   typedef struct packed {
     logic [4:0] len;
@@ -99,7 +97,6 @@ module rpe_fill_staging
     logic [3:0]      line_dwords;
     logic            line_last;
     logic            held_next;
-    logic            held_free;
     logic [2:0]      held_first;
     logic [3:0]      held_valid;
     logic [3:0][2:0] held_start;
@@ -152,6 +149,7 @@ module rpe_fill_staging
     logic [3:0] dwords;
     logic       last;
     logic [2:0] burst;
+    logic [2:0] launch;
     plan_t      next;
   } ahead_t;
 
@@ -164,7 +162,7 @@ module rpe_fill_staging
   logic [1:0]      ahead_valid;
   logic            held_pending;
   logic [3:0]      held_pending_slots;
-  logic [6:0]      horizon;
+  logic [11:0]     horizon;
 
   // Whole records and the dwords left over when a line has `space` dwords from a record start.
   // Records longer than 8 dwords never end twice in a line.
@@ -265,7 +263,6 @@ module rpe_fill_staging
     logic [3:0]  launch_stop;
     logic        launch_ends;
     logic        first;
-    logic        load_cycle;
     logic        started;
     logic [4:0]  records_low;
     logic [8:0]  records_high_less;
@@ -292,7 +289,6 @@ module rpe_fill_staging
     launch_ends = tail.launch_left[18:4] == '0 && tail.launch_left[3:0] <= room;
     launch_stop = {1'b0, tail.held_first} + tail.launch_left[3:0];
     first = beat_fill == 3'd0 && record_left == 6'd0 && whole == 4'd0;
-    load_cycle = first && !(item_held && tail.held_free);
     item_ends = launch_ends;
     item_stop = launch_stop;
 
@@ -363,9 +359,8 @@ module rpe_fill_staging
         item_next.beat_fill = 3'd0;
       end else begin
         // The last record started here runs into the next line. Its first beat is cut at the end
-        // of an R line read in the same cycle, and waits a cycle for a held line to load the window
-        // unless the line is still in the window from the queue's previous launch.
-        item_slots = leading + whole + ((remainder == 4'd8 || load_cycle) ? 4'd1 : 4'd0);
+        // of an R line read in the same cycle. A held line is already in its queue's register.
+        item_slots = leading + whole + ((remainder == 4'd8 || (first && !item_held)) ? 4'd1 : 4'd0);
         item_next.record_left = 6'(size - 7'(remainder));
         item_next.beat_fill = (remainder == 4'd8 || (first && !item_held)) ? 3'd0 : remainder[2:0];
       end
@@ -427,13 +422,10 @@ module rpe_fill_staging
     switch_item = !item_held && item_ends && launch_in;
     switch_fold = has_held && !next_ends;
 
-    // A held line of another queue is planned with a cycle to load it into the window when its
-    // first beat runs into the next line. The unpacker skips that cycle when it has a copy in its
-    // spare window, and says so (load_saved).
     if (!started) begin
       switch_slots = whole;
     end else begin
-      switch_slots = whole + ((remainder == 4'd8 || (whole == 4'd0 && !same_queue)) ? 4'd1 : 4'd0);
+      switch_slots = whole + (remainder == 4'd8 ? 4'd1 : 4'd0);
     end
 
     switch_next = item_next;
@@ -443,7 +435,6 @@ module rpe_fill_staging
     switch_next.size_m1 = tail_launch.size_m1;
     switch_next.records = tail_launch.count;
     switch_next.launch_left = tail_launch.dwords;
-    switch_next.held_free = same_queue;
     if (switch_fold) begin
       switch_next.held_valid[next_queue] = 1'b0;
       switch_next.launch_left = tail_launch.dwords - 19'(room);
@@ -554,7 +545,6 @@ module rpe_fill_staging
         end else if (!tail.active && launch_in) begin
           tail.launch_ptr <= tail.launch_ptr + 3'd1;
           tail.active <= 1'b1;
-          tail.held_free <= tail_launch.queue_id == tail.queue_id;
           tail.queue_id <= tail_launch.queue_id;
           tail.size_m1 <= tail_launch.size_m1;
           tail.records <= tail_launch.count;
@@ -587,6 +577,7 @@ module rpe_fill_staging
           ahead[shifted_valid[0]].dwords <= tail.line_dwords;
           ahead[shifted_valid[0]].last <= tail.line_last;
           ahead[shifted_valid[0]].burst <= tail.burst_ptr[2:0];
+          ahead[shifted_valid[0]].launch <= tail.launch_ptr - 3'd1;
           ahead[shifted_valid[0]].next <= switch_item ? switch_next : item_next;
           ahead_valid[shifted_valid[0]] <= 1'b1;
         end else if (held_fold) begin
@@ -602,110 +593,76 @@ module rpe_fill_staging
   // latency horizon: cycles from now until a new beat could next leave the unpacker
   // A held line is added only when no line is planned, so it never comes in the same cycle as a
   // taken line. Every check compares the horizon with a limit worked out from registers, and
-  // fill_ready, which arrives late, only picks one of two results.
-  logic       saved_late;
-  logic [6:0] horizon_base;
-  logic [6:0] horizon_floor;
-  logic [6:0] horizon_add;
-  logic [6:0] horizon_raised;
-  logic [6:0] horizon_kept;
-  logic [6:0] horizon_spent;
-  logic [6:0] horizon_next;
-  logic [6:0] candidate_floor;
-  logic [6:0] candidate_add;
-  logic       candidate_in_time;
+  // fill_ready, which arrives late, only picks one of two results. Twelve bits cover a full ring:
+  // 128 lines of at most 15 + 15 planned cycles each.
+  logic [11:0] horizon_floor;
+  logic [11:0] horizon_add;
+  logic [11:0] horizon_raised;
+  logic [11:0] horizon_kept;
+  logic [11:0] horizon_spent;
+  logic [11:0] horizon_next;
+  logic [11:0] candidate_floor;
+  logic [11:0] candidate_add;
+  logic        candidate_in_time;
 
-  assign horizon_floor = intake_valid ? TAKEN_FIRST_BEAT : (held_pending ? HELD_FIRST_BEAT : 7'd0);
-  assign horizon_add = intake_valid ? 7'(ahead[0].slots) + (ahead[0].extra_valid ? 7'(ahead[0].extra_slots) : 7'd0)
-                                    : (held_pending ? 7'(held_pending_slots) : 7'd0);
-
-  // A launch that the unpacker starts from its spare window takes a cycle less than planned.
-  // The news crosses the block, so it is registered here and reaches the horizon two cycles after
-  // the launch loads, which only leaves the horizon high until then.
-  assign horizon_base = (saved_late && horizon != 7'd0) ? horizon - 7'd1 : horizon;
-  assign horizon_raised = (horizon_base > horizon_floor ? horizon_base : horizon_floor) + horizon_add;
+  assign horizon_floor = intake_valid ? TAKEN_FIRST_BEAT : (held_pending ? HELD_FIRST_BEAT : 12'd0);
+  assign horizon_add = intake_valid ? 12'(ahead[0].slots) + (ahead[0].extra_valid ? 12'(ahead[0].extra_slots) : 12'd0)
+                                    : (held_pending ? 12'(held_pending_slots) : 12'd0);
+  assign horizon_raised = (horizon > horizon_floor ? horizon : horizon_floor) + horizon_add;
 
   // A split cuts a planned straddling beat in two, and the head left in the window was never
   // counted, so the grant adds its cycle after this cycle's step. It matters when a consumer
   // stall holds the cut back while lines are accepted.
   always_comb begin
     if (split_grant) begin
-      horizon_kept = horizon_raised + 7'd1;
-      horizon_spent = horizon_raised != 7'd0 ? horizon_raised : 7'd1;
+      horizon_kept = horizon_raised + 12'd1;
+      horizon_spent = horizon_raised != 12'd0 ? horizon_raised : 12'd1;
     end else begin
       horizon_kept = horizon_raised;
-      horizon_spent = horizon_raised != 7'd0 ? horizon_raised - 7'd1 : 7'd0;
+      horizon_spent = horizon_raised != 12'd0 ? horizon_raised - 12'd1 : 12'd0;
     end
   end
 
   assign horizon_next = fill_ready ? horizon_spent : horizon_kept;
 
-  assign candidate_floor = axi_rready ? LINE_FIRST_BEAT : 7'd0;
-  assign candidate_add = axi_rready ? 7'(shifted[0].slots) + (shifted[0].extra_valid ? 7'(shifted[0].extra_slots) : 7'd0) : 7'd0;
+  assign candidate_floor = axi_rready ? LINE_FIRST_BEAT : 12'd0;
+  assign candidate_add = axi_rready ? 12'(shifted[0].slots) + (shifted[0].extra_valid ? 12'(shifted[0].extra_slots) : 12'd0) : 12'd0;
 
+  // The bound counts a line only when fill_ready was high the cycle before its handshake, so the
+  // check is needed only with fill_ready high now.
   always_comb begin
-    logic signed [8:0] limit [2];
-    logic              fits [2];
-    for (int ready = 0; ready < 2; ready++) begin
-      limit[ready] = 9'(LATENCY_BOUND) + 9'(ready) - 9'(horizon_add) - 9'(candidate_add);
-      fits[ready] = limit[ready] >= 0 && 9'(horizon) <= limit[ready]
-                 && 9'(horizon_floor) + 9'(horizon_add) + 9'(candidate_add) <= 9'(LATENCY_BOUND) + 9'(ready)
-                 && 9'(candidate_floor) + 9'(candidate_add) <= 9'(LATENCY_BOUND) + 9'(ready);
-    end
-    candidate_in_time = fill_ready ? fits[1] : fits[0];
+    logic signed [13:0] limit;
+    limit = 14'(LATENCY_BOUND) + 14'd1 - 14'(horizon_add) - 14'(candidate_add);
+    candidate_in_time = limit >= 0 && 14'(horizon) <= limit
+                     && 14'(horizon_floor) + 14'(horizon_add) + 14'(candidate_add) <= 14'(LATENCY_BOUND) + 14'd1
+                     && 14'(candidate_floor) + 14'(candidate_add) <= 14'(LATENCY_BOUND) + 14'd1;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       horizon <= '0;
-      saved_late <= 1'b0;
     end else begin
       horizon <= horizon_next;
-      saved_late <= load_saved;
     end
   end
 
-  // free lines
-  // One line is kept reserved outside the bitmap, so the line write never waits for a search.
-  // The descriptor manager asks for no more lines than are free, so a line is always there.
-  logic [POOL_LINES-1:0]      free_map;
-  logic                       reserved_valid;
-  logic [LINE_INDEX_BITS-1:0] reserved_index;
-  logic [LINE_INDEX_BITS-1:0] first_free;
-  logic                       refill;
-
-  always_comb begin
-    first_free = '0;
-    for (int i = POOL_LINES - 1; i >= 0; i--) begin
-      if (free_map[i]) begin
-        first_free = 7'(i);
-      end
-    end
-  end
-
-  assign refill = (!reserved_valid || intake_valid) && free_map != '0;
+  // launches delivered
+  // The unpacker reports each launch end a cycle after its last beat, which reaches the port a cycle
+  // later still, so the count with this cycle's report never runs behind the port's head launch.
+  logic [2:0] launches_done;
+  logic [2:0] head_launch;
+  logic       line_uncounted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_map <= '1;
-      reserved_valid <= 1'b0;
-      reserved_index <= '0;
-    end else begin
-      for (int i = 0; i < POOL_LINES; i++) begin
-        if ((line_free_valid[0] && line_free_index[0] == 7'(i)) || (line_free_valid[1] && line_free_index[1] == 7'(i))) begin
-          free_map[i] <= 1'b1;
-        end else if (refill && first_free == 7'(i)) begin
-          free_map[i] <= 1'b0;
-        end
-      end
-      if (refill) begin
-        reserved_valid <= 1'b1;
-        reserved_index <= first_free;
-      end else if (intake_valid) begin
-        reserved_valid <= 1'b0;
-      end
+      launches_done <= '0;
+    end else if (launch_done) begin
+      launches_done <= launches_done + 3'd1;
     end
   end
+
+  assign head_launch = launches_done + 3'(launch_done);
+  assign line_uncounted = shifted[0].launch != head_launch;
 
   // R intake at the east edge
   logic                       intake_clock;
@@ -740,7 +697,7 @@ module rpe_fill_staging
     end
   end
 
-  assign intake_index = reserved_index;
+  assign intake_index = order_write_ptr[LINE_INDEX_BITS-1:0];
   assign intake_dwords = ahead[0].dwords;
   assign intake_last = ahead[0].last;
   assign intake_burst = ahead[0].burst;
@@ -785,16 +742,17 @@ module rpe_fill_staging
   end
 
   // arrival order
+  // Lines take the ring's positions in arrival order and the unpacker gives them back in the same
+  // order, because it holds at most one of them and moves a kept line into a register. The
+  // descriptor manager reserves a line for every beat of a read, so the ring never overruns.
   // The two oldest lines sit in registers. line_pop arrives too late from the west band to move
   // them in the same cycle, so it is registered and applied a cycle later, and until then the
   // unpacker is shown the second line instead of the first. It never pops twice before a pop is
   // applied, so two lines in registers always cover the line it sees.
-  logic [LINE_INDEX_BITS-1:0] order_index [ORDER_DEPTH];
-  logic [3:0]                 order_dwords [ORDER_DEPTH];
-  logic [ORDER_DEPTH-1:0]     order_error;
-  logic [3:0]                 order_write_ptr;
-  logic [3:0]                 order_read_ptr;
-  logic [3:0]                 order_count;
+  logic [3:0]                 order_dwords [POOL_LINES];
+  logic [POOL_LINES-1:0]      order_error;
+  logic [LINE_INDEX_BITS:0]   order_write_ptr;
+  logic [LINE_INDEX_BITS:0]   order_read_ptr;
   logic                       order_waiting;
   logic                       next_valid;
   logic [LINE_INDEX_BITS-1:0] next_index;
@@ -804,15 +762,14 @@ module rpe_fill_staging
   // the line that fills a free head register: the oldest listed, else the one written now
   assign order_waiting = order_write_ptr != order_read_ptr;
   assign next_valid = order_waiting || intake_valid;
-  assign next_index = order_waiting ? order_index[order_read_ptr[2:0]] : intake_index;
-  assign next_dwords = order_waiting ? order_dwords[order_read_ptr[2:0]] : intake_dwords;
-  assign next_error = order_waiting ? order_error[order_read_ptr[2:0]] : intake_error;
+  assign next_index = order_read_ptr[LINE_INDEX_BITS-1:0];
+  assign next_dwords = order_waiting ? order_dwords[next_index] : intake_dwords;
+  assign next_error = order_waiting ? order_error[next_index] : intake_error;
 
   always_ff @(posedge clk) begin
     if (intake_valid) begin
-      order_index[order_write_ptr[2:0]] <= intake_index;
-      order_dwords[order_write_ptr[2:0]] <= intake_dwords;
-      order_error[order_write_ptr[2:0]] <= intake_error;
+      order_dwords[intake_index] <= intake_dwords;
+      order_error[intake_index] <= intake_error;
     end
   end
 
@@ -856,7 +813,7 @@ module rpe_fill_staging
       second_shown <= line_pop && head_valid_next[1];
 
       if (intake_valid) begin
-        order_write_ptr <= order_write_ptr + 4'd1;
+        order_write_ptr <= order_write_ptr + 1'b1;
       end
 
       if (pop_taken) begin
@@ -866,7 +823,7 @@ module rpe_fill_staging
       end
 
       if (head_fill) begin
-        order_read_ptr <= order_read_ptr + 4'd1;
+        order_read_ptr <= order_read_ptr + 1'b1;
         head_index[fill_slot] <= next_index;
         head_dwords[fill_slot] <= next_dwords;
         head_error[fill_slot] <= next_error;
@@ -882,21 +839,20 @@ module rpe_fill_staging
   assign line_index = pop_taken ? head_index[1] : head_index[0];
   assign line_error = pop_taken ? head_error[1] : head_error[0];
 
-  assign order_count = order_write_ptr - order_read_ptr + 4'(kept_valid[0]) + 4'(kept_valid[1]);
-
   // R acceptance
-  // With axi_rready high a beat may be taken now, so the next beat needs the plan after it.
+  // With axi_rready high a beat may be taken now, so the next beat needs the plan after it. A line
+  // that the bound cannot count, because fill_ready is low now or its launch is not yet the one
+  // being delivered, is taken whenever the plan allows. Lines are numbered in launch order, so
+  // once the next line is uncounted so is the one after it.
   logic planned;
-  logic order_room;
 
   assign planned = axi_rready ? shifted_valid[0] && (shifted_valid[1] || item_line) : shifted_valid[0] || item_line;
-  assign order_room = 5'(order_count) + 5'(intake_valid) + 5'(axi_rready) < 5'(ORDER_DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= planned && order_room && candidate_in_time && !starve && !split_grant;
+      axi_rready <= planned && (!fill_ready || line_uncounted || candidate_in_time) && !starve && !split_grant;
     end
   end
 

@@ -1,10 +1,10 @@
 // The fill unpacker turns the lines of fill staging, taken in arrival order, into record-aligned
 // beats on the fill port. Each cycle it issues at most one beat, which reads at most one line: a
-// beat starts in the window (the line read last), the spare window or a line read now, and a beat
-// that runs past its start line takes its remaining dwords from the line read now. The read data
-// and the stored line are rotated together into a three-entry output queue whose head drives the
-// fill port. A line that a launch ends inside is kept for its queue's next launch, in the window or
-// copied into the spare window in a free read cycle, so that launch starts without a load cycle.
+// beat starts in the window (the line read last) or a line read now, and a beat that runs past its
+// start line takes its remaining dwords from the line read now. The read data and the window are
+// rotated together into a three-entry output queue whose head drives the fill port. Every queue has
+// its own line register, so a line that a launch ends inside simply stays there for the queue's
+// next launch, and its fill staging line is given back at once.
 module rpe_fill_unpacker
   import rpe_pkg::*;
 (
@@ -29,10 +29,8 @@ module rpe_fill_unpacker
   output logic [LINE_INDEX_BITS-1:0]    read_index,
   input  logic [LINE_BITS-1:0]          read_data,
   output logic [1:0]                    line_free_valid,
-  output logic [1:0][LINE_INDEX_BITS-1:0] line_free_index,
   output logic                          starve,
   input  logic                          split_grant,
-  output logic                          load_saved,
 
   output logic                          fill_valid,
   input  logic                          fill_ready,
@@ -102,24 +100,18 @@ module rpe_fill_unpacker
   logic                         record_fits;
 
   // current line, held in the window: its next lane and the dwords left from there
+  // A line taken over from a held line no longer has a fill staging line to give back.
   logic                         current_valid;
-  logic [LINE_INDEX_BITS-1:0]   current_index;
+  logic                         current_pooled;
   logic [2:0]                   current_start;
   logic [3:0]                   current_avail;
   logic                         current_error;
 
-  // held lines, one per queue
+  // held lines, one per queue, each in its queue's line register
   logic [3:0]                   held_valid;
-  logic [LINE_INDEX_BITS-1:0]   held_index [QUEUES];
   logic [2:0]                   held_start [QUEUES];
   logic [3:0]                   held_avail [QUEUES];
   logic [3:0]                   held_error;
-
-  // Two line registers take turns as the window, which holds the current line, and the spare
-  // window, which keeps the held line of a queue whose launch comes up later.
-  logic                         window_sel;
-  logic                         spare_valid;
-  logic [1:0]                   spare_queue;
 
   logic                         split_pending;
 
@@ -130,21 +122,6 @@ module rpe_fill_unpacker
 
   assign credit = out_count < 2'd2 || (out_count == 2'd2 && !stage_valid);
 
-  // next line source when the window is spent
-  logic                         source_valid;
-  logic                         source_held;
-  logic [LINE_INDEX_BITS-1:0]   source_index;
-  logic [2:0]                   source_start;
-  logic [3:0]                   source_avail;
-  logic                         source_error;
-
-  assign source_held = held_valid[launch_queue];
-  assign source_valid = source_held || line_valid;
-  assign source_index = source_held ? held_index[launch_queue] : line_index;
-  assign source_start = source_held ? held_start[launch_queue] : 3'd0;
-  assign source_avail = source_held ? held_avail[launch_queue] : line_dwords;
-  assign source_error = source_held ? held_error[launch_queue] : line_error;
-
   // beat choice, from compares of registered sizes only
   logic [3:0] want;
   logic       last_record;
@@ -153,13 +130,12 @@ module rpe_fill_unpacker
   logic       current_exact;
   logic       next_cut;
   logic       next_exact;
-  logic       source_short;
-  logic       source_exact;
+  logic       line_short;
+  logic       line_exact;
   logic       window_beat;
   logic       partial_beat;
   logic       straddle_beat;
   logic       fresh_beat;
-  logic       fresh_load;
   logic       beat;
 
   assign want = record_fits ? dwords_left[3:0] : 4'd8;
@@ -169,17 +145,15 @@ module rpe_fill_unpacker
   assign current_exact = want == current_avail;
   assign next_cut = rest > line_dwords;
   assign next_exact = rest == line_dwords;
-  assign source_short = want > source_avail;
-  assign source_exact = want == source_avail;
+  assign line_short = want > line_dwords;
+  assign line_exact = want == line_dwords;
 
-  // A beat that starts on a line read in the same cycle cannot reach into the line after it. On a
-  // line from R it is cut at the line end, so that line's first beat never waits for the next R
-  // beat. A held line is loaded into the window first, and its beat then goes on into the next line.
+  // A beat that starts on a line read in the same cycle cannot reach into the line after it. It is
+  // cut at the line end, so that line's first beat never waits for the next R beat.
   assign window_beat = active && current_valid && !current_short && credit;
   assign partial_beat = active && current_valid && current_short && split_pending && credit;
   assign straddle_beat = active && current_valid && current_short && !split_pending && line_valid && credit;
-  assign fresh_beat = active && !current_valid && source_valid && (!source_short || !source_held) && credit;
-  assign fresh_load = active && !current_valid && source_held && source_short;
+  assign fresh_beat = active && !current_valid && line_valid && credit;
   assign beat = window_beat || partial_beat || straddle_beat || fresh_beat;
 
   // beat size and the line it ends in
@@ -189,7 +163,7 @@ module rpe_fill_unpacker
   logic                       beat_error;
   logic                       record_end;
   logic                       launch_end;
-  logic [LINE_INDEX_BITS-1:0] end_index;
+  logic                       end_pooled;
   logic [2:0]                 end_start;
   logic [3:0]                 end_avail;
   logic                       end_error;
@@ -201,7 +175,7 @@ module rpe_fill_unpacker
     a_start = current_start;
     beat_error = current_error;
     record_end = record_fits;
-    end_index = current_index;
+    end_pooled = current_pooled;
     end_start = current_start + want[2:0];
     end_avail = current_avail - want;
     end_error = current_error;
@@ -217,168 +191,59 @@ module rpe_fill_unpacker
       a_dwords = current_avail;
       beat_error = current_error || line_error;
       record_end = record_fits && !next_cut;
-      end_index = line_index;
+      end_pooled = 1'b1;
       end_start = rest[2:0];
       end_avail = line_dwords - rest;
       end_error = line_error;
       end_spent = next_cut || next_exact;
     end else if (!current_valid) begin
-      beat_dwords = source_short ? source_avail : want;
+      beat_dwords = line_short ? line_dwords : want;
       a_dwords = beat_dwords;
-      a_start = source_start;
-      beat_error = source_error;
-      record_end = record_fits && !source_short;
-      end_index = source_index;
-      end_start = fresh_load ? source_start : source_start + want[2:0];
-      end_avail = fresh_load ? source_avail : source_avail - want;
-      end_error = source_error;
-      end_spent = !fresh_load && (source_short || source_exact);
+      a_start = 3'd0;
+      beat_error = line_error;
+      record_end = record_fits && !line_short;
+      end_pooled = 1'b1;
+      end_start = want[2:0];
+      end_avail = line_dwords - want;
+      end_error = line_error;
+      end_spent = line_short || line_exact;
     end
   end
 
   assign launch_end = beat && record_end && last_record;
   assign launch_load = (!active || launch_end) && launch_waiting;
 
-  // spare window target
-  // A held line of another queue is copied into the spare window in a cycle in which no beat
-  // reads. The next launch's line ranks first, then that of the launch after it, then any other,
-  // because runs of whole-line beats leave no free cycle and a launch may not be listed yet while
-  // there is one. A copy is replaced only by a line of higher rank. A held line changes only
-  // after a launch of its queue loads, which drops the copy.
-  logic [1:0] after_queue;
-  logic       after_waiting;
-  logic       head_target;
-  logic       after_target;
-  logic [3:0] other_held;
-  logic       target_valid;
-  logic [1:0] target_queue;
-  logic [1:0] target_rank;
-  logic [1:0] spare_rank;
-
-  assign after_queue = launch_entry[2'(launch_read_ptr[1:0] + 2'd1)].queue_id;
-  assign after_waiting = launch_waiting && launch_write_ptr != launch_read_ptr + 3'd1;
-  assign head_target = launch_waiting && launch_head.queue_id != launch_queue && held_valid[launch_head.queue_id];
-  assign after_target = after_waiting && after_queue != launch_queue && after_queue != launch_head.queue_id
-                     && held_valid[after_queue];
-  assign other_held = held_valid & ~(4'd1 << launch_queue);
-
-  always_comb begin
-    target_valid = 1'b1;
-    if (head_target) begin
-      target_queue = launch_head.queue_id;
-      target_rank = 2'd3;
-    end else if (after_target) begin
-      target_queue = after_queue;
-      target_rank = 2'd2;
-    end else begin
-      target_valid = other_held != 4'd0;
-      target_queue = 2'd0;
-      for (int i = QUEUES - 1; i >= 0; i--) begin
-        if (other_held[i]) begin
-          target_queue = 2'(i);
-        end
-      end
-      target_rank = 2'(target_valid);
-    end
-
-    if (!spare_valid) begin
-      spare_rank = 2'd0;
-    end else if (launch_waiting && spare_queue == launch_head.queue_id) begin
-      spare_rank = 2'd3;
-    end else if (after_waiting && spare_queue == after_queue) begin
-      spare_rank = 2'd2;
-    end else begin
-      spare_rank = 2'd1;
-    end
-  end
-
-  // The copy is picked a cycle ahead, so the read address sees only flops. It is checked again
-  // when it is read: its queue must still have the line and must not have become the current one.
-  logic                       copy_valid;
-  logic [1:0]                 copy_queue;
-  logic [LINE_INDEX_BITS-1:0] copy_index;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      copy_valid <= 1'b0;
-      copy_queue <= '0;
-      copy_index <= '0;
-    end else begin
-      copy_valid <= active && target_rank > spare_rank;
-      copy_queue <= target_queue;
-      copy_index <= held_index[target_queue];
-    end
-  end
-
   // line reads and pops
-  logic                       beat_read;
-  logic                       read_line;
-  logic                       copy_read;
-  logic [LINE_INDEX_BITS-1:0] other_index;
+  logic beat_read;
 
-  assign beat_read = straddle_beat || fresh_beat || fresh_load;
-  assign read_line = straddle_beat || (fresh_beat && !source_held);
-  assign copy_read = copy_valid && active && (current_valid || !source_held);
-  assign other_index = (current_valid || !source_held) ? copy_index : held_index[launch_queue];
+  assign beat_read = straddle_beat || fresh_beat;
+  assign read_enable = beat_read;
+  assign read_index = line_index;
+  assign line_pop = beat_read;
 
-  assign read_enable = beat_read || copy_read;
-  assign read_index = read_line ? line_index : other_index;
-  assign line_pop = straddle_beat || ((fresh_beat || fresh_load) && !source_held);
-
-  // A straddling beat always spends the window's line. The line the beat ends in is given back
-  // when spent, kept for the queue's next launch when the launch ends inside it, or else stays current.
+  // A straddling beat always spends the window's line. The line a beat ends in stays current, is
+  // kept in its queue's register when the launch ends inside it, or is spent. Either of the last
+  // two gives its fill staging line back, since the register keeps the data.
   logic end_free;
   logic end_hold;
+  logic keep_line;
+  logic held_load;
 
-  assign end_free = (beat || fresh_load) && end_spent;
+  assign end_free = beat && end_pooled && (end_spent || launch_end);
   assign end_hold = launch_end && !end_spent;
 
   // kept lines at a launch switch
-  // A line kept for the next launch of the same queue is still in the window, so it simply stays
-  // current, and a launch of that queue that loads after an idle spell takes it from the window
-  // without a read. A launch of another queue takes its line from the spare window when the copy
-  // is there. A line kept for a queue whose launch is further off goes into the spare window,
-  // since the launches in between overwrite the window. It replaces a copy only when that copy
-  // has no listed launch and the launch after next is of this queue.
-  logic       keep_line;
-  logic       window_held;
-  logic       spare_held;
-  logic       spare_capture;
-  logic       spare_copy;
-  logic [3:0] spare_want;
-
+  // A line kept for the next launch of the same queue simply stays current. Any other launch
+  // takes its queue's held line as the current line when it loads.
   assign keep_line = end_hold && launch_waiting && launch_head.queue_id == launch_queue;
-  assign window_held = launch_load && !active && launch_head.queue_id == launch_queue && held_valid[launch_queue];
-  assign spare_held = launch_load && spare_valid && spare_queue == launch_head.queue_id && held_valid[launch_head.queue_id];
-  assign spare_capture = end_hold && !keep_line
-                      && (spare_rank == 2'd0 || (spare_rank == 2'd1 && after_waiting && after_queue == launch_queue));
-
-  // a copy is not taken while a launch loads, since that launch may be its target
-  assign spare_copy = copy_read && !beat_read && !launch_load && !spare_capture
-                   && held_valid[copy_queue] && copy_queue != launch_queue;
-
-  // A launch of another queue than the one before it that starts from the spare skips the load
-  // cycle that fill staging planned for it whenever its first beat runs into the next line, and
-  // fill staging is told so. Fill staging plans no load cycle after a launch of the same queue.
-  assign spare_want = launch_head.size_m1[5:3] != 3'd0 ? 4'd8 : {1'b0, launch_head.size_m1[2:0]} + 4'd1;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      load_saved <= 1'b0;
-    end else begin
-      load_saved <= spare_held && launch_head.queue_id != launch_queue && spare_want > held_avail[launch_head.queue_id];
-    end
-  end
+  assign held_load = launch_load && held_valid[launch_head.queue_id];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       line_free_valid <= '0;
-      line_free_index <= '0;
     end else begin
       line_free_valid[0] <= end_free;
-      line_free_index[0] <= end_index;
-      line_free_valid[1] <= straddle_beat;
-      line_free_index[1] <= current_index;
+      line_free_valid[1] <= straddle_beat && current_pooled;
     end
   end
 
@@ -434,65 +299,36 @@ module rpe_fill_unpacker
   always_ff @(posedge clk) begin
     if (reset) begin
       current_valid <= 1'b0;
-      current_index <= '0;
+      current_pooled <= 1'b0;
       current_start <= '0;
       current_avail <= '0;
       current_error <= 1'b0;
-      window_sel <= 1'b0;
-      spare_valid <= 1'b0;
-      spare_queue <= '0;
       held_valid <= '0;
       held_error <= '0;
       for (int q = 0; q < QUEUES; q++) begin
-        held_index[q] <= '0;
         held_start[q] <= '0;
         held_avail[q] <= '0;
       end
     end else begin
-      // A kept line becomes the spare, and a launch that starts from the spare makes it the window.
-      if (spare_held || spare_capture) begin
-        window_sel <= !window_sel;
-      end
-
-      if (spare_capture) begin
-        spare_valid <= 1'b1;
-        spare_queue <= launch_queue;
-      end else if (launch_load && launch_head.queue_id == spare_queue) begin
-        spare_valid <= 1'b0;
-      end else if (spare_copy) begin
-        spare_valid <= 1'b1;
-        spare_queue <= copy_queue;
-      end
-
-      if (spare_held) begin
+      if (held_load) begin
         current_valid <= 1'b1;
-        current_index <= held_index[launch_head.queue_id];
+        current_pooled <= 1'b0;
         current_start <= held_start[launch_head.queue_id];
         current_avail <= held_avail[launch_head.queue_id];
         current_error <= held_error[launch_head.queue_id];
-      end else if (beat || fresh_load) begin
+      end else if (beat) begin
         current_valid <= !end_spent && (!launch_end || keep_line);
-        current_index <= end_index;
+        current_pooled <= end_pooled && !launch_end;
         current_start <= end_start;
         current_avail <= end_avail;
         current_error <= end_error;
-      end else if (window_held) begin
-        current_valid <= 1'b1;
-        current_index <= held_index[launch_queue];
-        current_start <= held_start[launch_queue];
-        current_avail <= held_avail[launch_queue];
-        current_error <= held_error[launch_queue];
       end
 
-      if (((fresh_beat || fresh_load) && source_held) || window_held) begin
-        held_valid[launch_queue] <= 1'b0;
-      end
-      if (spare_held) begin
+      if (held_load) begin
         held_valid[launch_head.queue_id] <= 1'b0;
       end
       if (end_hold && !keep_line) begin
         held_valid[launch_queue] <= 1'b1;
-        held_index[launch_queue] <= end_index;
         held_start[launch_queue] <= end_start;
         held_avail[launch_queue] <= end_avail;
         held_error[launch_queue] <= end_error;
@@ -525,9 +361,9 @@ module rpe_fill_unpacker
 
   // rotate stage control
   logic                         line_load;
-  logic                         load_sel;
+  logic [1:0]                   load_queue;
   logic                         stage_from_read;
-  logic                         stage_sel;
+  logic [1:0]                   stage_queue;
   logic [2:0]                   stage_a_start;
   logic [3:0]                   stage_a_dwords;
   logic [DWORDS_PER_LINE-1:0]   stage_a_mask;
@@ -543,21 +379,21 @@ module rpe_fill_unpacker
   always_ff @(posedge clk) begin
     if (reset) begin
       line_load <= 1'b0;
-      load_sel <= 1'b0;
+      load_queue <= '0;
       stage_valid <= 1'b0;
       stage_from_read <= 1'b0;
-      stage_sel <= 1'b0;
+      stage_queue <= '0;
       stage_a_start <= '0;
       stage_a_dwords <= '0;
       stage_a_mask <= '0;
       stage_mask <= '0;
       stage_beat <= '0;
     end else begin
-      line_load <= beat_read || spare_copy;
-      load_sel <= beat_read ? window_sel : !window_sel;
+      line_load <= beat_read;
+      load_queue <= launch_queue;
       stage_valid <= beat;
       stage_from_read <= fresh_beat;
-      stage_sel <= window_sel;
+      stage_queue <= launch_queue;
       stage_a_start <= a_start;
       stage_a_dwords <= a_dwords;
       stage_a_mask <= lane_mask(a_dwords);
@@ -570,18 +406,16 @@ module rpe_fill_unpacker
     end
   end
 
-  // line registers
-  // A read line lands in the register chosen in the cycle of the read, so a swap in that cycle
-  // still leaves the line where the beat or the copy expects it.
-  logic [LINE_BITS-1:0] stored [2];
+  // line registers, one per queue
+  logic [LINE_BITS-1:0] stored [QUEUES];
 
-  for (genvar r = 0; r < 2; r++) begin : line_reg
+  for (genvar r = 0; r < QUEUES; r++) begin : line_reg
     logic                 line_clock;
     logic [LINE_BITS-1:0] data;
 
     rpe_clock_gate u_gate (
       .clk        (clk),
-      .enable     (reset || (line_load && load_sel == 1'(r))),
+      .enable     (reset || (line_load && load_queue == 2'(r))),
       .test_enable(scan_en),
       .gated_clk  (line_clock)
     );
@@ -596,14 +430,14 @@ module rpe_fill_unpacker
   // rotate
   // The read data arrives late from the staging column, so the rotate is only a lane select, two
   // dword shifters, an OR and the lane masks; every select was decided a cycle earlier, and the
-  // window is picked from flops before the read data arrives.
+  // window is picked from the queue's register before the read data arrives.
   logic [LINE_BITS-1:0] window;
   logic [LINE_BITS-1:0] a_line;
   logic [LINE_BITS-1:0] a_rotated;
   logic [LINE_BITS-1:0] b_rotated;
   logic [LINE_BITS-1:0] beat_data;
 
-  assign window = stored[stage_sel];
+  assign window = stored[stage_queue];
   assign a_line = stage_from_read ? read_data : window;
   assign a_rotated = a_line >> {stage_a_start, 5'd0};
   assign b_rotated = read_data << {stage_a_dwords, 5'd0};
