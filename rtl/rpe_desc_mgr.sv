@@ -511,24 +511,34 @@ module rpe_desc_mgr
   logic unused_desc_bits;
   assign unused_desc_bits = ^desc_read_data[63:9];
 
-  // The page count and address stay in the plan registers after a page is planned, and a launch
-  // that goes on in the same page skips the table read. They are dropped when that descriptor is
-  // closed again or its ring is changed.
-  logic                 page_known;
-  logic [DESC_BITS-1:0] page_desc;
-  logic                 page_hit;
+  // Each queue keeps the count and low address of the page it planned last, and a launch that goes
+  // on in that page skips the table read, even when launches of other queues came in between. An
+  // entry is dropped when its descriptor is closed again or its ring is changed.
+  logic [3:0]                page_known;
+  logic [3:0][SLOT_BITS-1:0] page_slot;
+  logic [3:0][8:0]           page_count;
+  logic [3:0][6:0]           page_low;
+  logic                      page_hit;
 
-  assign page_hit = page_known && page_desc == {q, slot};
+  assign page_hit = page_known[q] && page_slot[q] == slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      page_known <= 1'b0;
-      page_desc <= '0;
-    end else if (walk == WALK_COUNT) begin
-      page_known <= 1'b1;
-      page_desc <= walk_desc;
-    end else if ((page_close_valid && close_desc == page_desc) || cfg_ring_reset[page_desc[7:6]]) begin
-      page_known <= 1'b0;
+      page_known <= '0;
+      page_slot <= '0;
+      page_count <= '0;
+      page_low <= '0;
+    end else begin
+      for (int i = 0; i < QUEUES; i++) begin
+        if (walk == WALK_COUNT && q == 2'(i)) begin
+          page_known[i] <= 1'b1;
+          page_slot[i] <= walk_slot;
+          page_count[i] <= desc_read_data[8:0];
+          page_low[i] <= {1'b0, walk_ring_base[5:0]} + {1'b0, walk_slot};
+        end else if ((page_close_valid && close_desc == {2'(i), page_slot[i]}) || cfg_ring_reset[i]) begin
+          page_known[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -724,6 +734,9 @@ module rpe_desc_mgr
           walk_slot <= slot;
           offset <= read_offset[q];
           walk_prefix <= prefix[q];
+          page_dwords <= page_count[q];
+          addr_low <= page_low[q];
+          addr_high <= walk_ring_base[PAGE_ADDR_BITS-1:6];
         end
 
         // dwords of a held line left over at the end of the previous page come first
