@@ -496,9 +496,15 @@ and R data returns in that order because ARID is 0.
 
 The engine counts the beats of each burst itself and takes exactly ARLEN + 1
 beats. A beat whose ``axi_rlast`` disagrees with that count is an R error.
-``axi_rready`` can be low in any cycle. It is low while fill staging has no
-free line, and while the beats already planned ahead of the next line would
-delay that line's first fill beat past the latency bound.
+``axi_rready`` can be low in any cycle. The engine reserves a fill staging
+line for every beat of a read when it issues the AR, so a beat never waits
+for a line. ``axi_rready`` is low for a cycle or two after the AR handshake,
+until the beat's line has been planned. It is also low when ``fill_ready`` was
+high in the previous cycle, the beat belongs to the launch at the head of the
+launch order (see Fill latency), and the beats already planned ahead of it
+would delay its first fill beat past the latency bound. While ``fill_ready``
+is low, or while the beat's launch is not yet at the head, beats are taken up
+to the 128 lines (four pages) of fill staging.
 
 Fill port
 =========
@@ -594,10 +600,12 @@ Fill latency
 The latency bound is 6 ``clk`` cycles. It is measured for every R beat that
 is accepted while ``fill_ready`` is high and whose launch is already at the
 head of the launch order, meaning that every earlier launch has delivered its
-last record. The latency of such an R beat is the cycle of the first fill
-beat presented with ``fill_valid`` that carries any dword of it, minus the
-cycle of its R handshake. The R beat is counted only if ``fill_ready`` stays
-high from its handshake to that fill beat.
+last record in an earlier cycle. The latency of such an R beat is the cycle
+of the first fill beat presented with ``fill_valid`` that carries any dword
+of it, minus the cycle of its R handshake. The R beat is counted only if
+``fill_ready`` is high from the cycle before its handshake to that fill beat.
+``axi_rready`` comes from a register, so the engine decides on a beat before
+it sees ``fill_ready`` in the beat's own cycle.
 
 A beat built from two R beats counts once for each R beat whose dwords it is
 the first to carry. With back-to-back R beats a line's own records leave 4
@@ -701,7 +709,7 @@ An access gets PSLVERR and changes nothing in these cases.
 * A write goes to ``RING_BASE_LO(q)``, ``RING_BASE_HI(q)``, ``RING_SIZE(q)``
   or ``RECORD_SIZE(q)`` while queue q is busy. The queue is busy while it has
   pages in use or an open page (as ``QUEUE_STATUS(q)`` shows), while a launch
-  of the queue is being read or unpacked, and while fill staging keeps a
+  of the queue is being read or unpacked, and while the engine keeps a
   held line of the queue with records not yet launched.
 * A write goes to ``RECORD_SIZE(q)`` while the spill port has taken part of
   a record of queue q.
@@ -791,7 +799,8 @@ with the outcome in each case.
      - The tracker entry is still valid in that cycle, so the read waits and
        is compared again in the next cycle.
    * - two launches needing one line
-     - The line is read once and kept in fill staging for the second launch.
+     - The line is read once and kept in the engine for the second launch,
+       whatever launches of other queues come in between.
    * - two queues asking for the last free spill staging line
      - The spill port takes one beat a cycle, so the beats are served in
        their order on the port. The later beat waits with ``spill_ready``

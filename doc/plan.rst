@@ -128,11 +128,12 @@ Units and pipeline
        slot release
    * - ``u_fill_staging``
      - ``rpe_fill_staging``
-     - R input and four two-port banks holding a pool of 128 lines with an
-       error bit per line
+     - R input, the beat planner and four two-port banks holding a ring of
+       128 lines with an error bit per line
    * - ``u_fill_unpacker``
      - ``rpe_fill_unpacker``
-     - reads lines and drives record-aligned beats on the fill port
+     - reads lines into one line register per queue and drives
+       record-aligned beats on the fill port
    * - ``u_apb_regs``
      - ``rpe_apb_regs``
      - registers on ``pclk`` and the crossings into the core
@@ -185,16 +186,34 @@ cycle from the held request, because at 64 entries the compare alone takes
 most of the period.
 
 R beats are registered at the east edge, written into fill staging, read back
-and rotated into the fill output register. Fill staging is the same kind of
-pool as spill staging, with an error bit per line. A ring slot is released
-when the last R beat of its page has been accepted. A line that holds the end
-of one launch and the start of the queue's next launch is kept in fill
-staging (a held line), so no line is read twice.
+and rotated into the fill output register. Fill staging is a ring of 128
+lines with an error bit per line. Lines take the ring's positions in arrival
+order and the unpacker gives them back in the same order, so no free list is
+needed. The descriptor manager reserves a line for every beat when it issues
+a read, so the ring never overruns. A page's slot in its queue's ring is
+released when the last R beat of the page has been accepted.
 
-``axi_rready`` is not a rate limit. The fill side counts the beats already
-planned for lines it has accepted, from the record size and position, and
-accepts the next R beat only while that count lets the new line's first beat
-leave within the latency bound. The threshold is fixed in the RTL.
+A line that holds the end of one launch and the start of the queue's next
+launch (a held line) stays in the unpacker's line register of its queue, and
+its ring position is given back when the launch ends. No line is read twice,
+and a held line takes no room in the ring.
+
+``axi_rready`` is not a rate limit. The fill side counts the unpacker cycles
+already planned for the lines it has accepted, from the record size and
+position (the horizon). While the consumer is ready and the next line belongs
+to the launch being delivered, the next R beat is accepted only if the
+horizon still lets that line's first beat leave within the latency bound.
+Otherwise the latency bound does not count the beat, and R beats are taken
+as fast as the planner can plan them, up to all 128 lines. A consumer stall
+of hundreds of cycles therefore fills the ring with up to four pages instead
+of holding the memory fabric's R channel, and once the consumer is ready the
+horizon holds R back until the backlog has drained. The threshold is fixed
+in the RTL.
+
+Reads are issued in launch order and each reserves its lines at issue, so
+every line of the launch being delivered is reserved before any line of a
+later launch. Lines of later launches can never starve it, and a read held at
+the tracker holds every later read behind it.
 
 Data format
 ===========
@@ -389,13 +408,17 @@ the staging read port straight into the rotate, because holding it for another
 cycle would put a straddling head at cycle 6, or at cycle 7 after a one-cycle
 gap on R. There is no bypass around the staging macros.
 
-The unpacker has two window registers that take turns. One is the window, and
-the other keeps the partly used last line of an earlier launch of another
-queue, copied in a cycle in which no beat reads staging. The line that ends a
-launch can be kept by swapping the two, so a launch switch costs no cycle. The
-fill planner and the descriptor walk also prepare the next launch while the
-current one is read, and a launch of one 63-dword record then takes eight fill
-beats in eight cycles.
+The unpacker has one line register per queue, and the window is the register
+of the current launch's queue. A line read from staging lands in that
+register, and a line that a launch ends inside simply stays there until the
+queue's next launch, whatever launches of other queues come in between. A
+launch therefore starts on its held line without a staging read, and a launch
+switch costs no cycle. The fill planner and the descriptor walk prepare the
+next launch while the current one is read. The walk keeps each queue's last
+planned page (its dword count and address), so a launch that goes on in its
+queue's page skips the table read even after launches of other queues.
+Launches of eight or more fill beats then run at one beat per cycle when the
+queue changes at every launch, for example one 63-dword record per launch.
 
 Cycle 3 is the long one.
 
@@ -415,7 +438,7 @@ Cycle 3 is the long one.
      - 240
    * - wire from the fill column to the west band on M6, buffered
      - 100
-   * - rotate of two lines into the output register
+   * - rotate of the read line and the window into the output register
      - 150
    * - 5% OCV on the wire and the rotate
      - 13
@@ -425,7 +448,10 @@ Cycle 3 is the long one.
      - 379
 
 That leaves room for the cross-block wire, which the six-cycle bound does
-not let us pipeline.
+not let us pipeline. The window is picked from the four line registers by a
+select registered a cycle earlier, so it settles before the read data
+arrives, and the read data sees the same select and shifters as with one
+window. Each read data bit drives the D pins of four registers.
 
 Tracker sizing
 ==============
@@ -505,8 +531,10 @@ of each interface sits.
 Crossing the block costs about 100 ps of wire alone, so the west and east
 interfaces are registered in their edge bands. Inputs go straight into a
 register, and ``spill_ready``, ``launch_ready``, ``fill_valid`` and
-``axi_rready`` come straight from one. The APB and scan ports have time to
-spare.
+``axi_rready`` come straight from one. ``fill_ready`` is the exception. It
+also crosses the block to pick the horizon update and the R acceptance in the
+east band, which leaves about 390 ps after the wire for a 2:1 select and the
+setup of those flops. The APB and scan ports have time to spare.
 
 Floorplan
 =========
@@ -539,6 +567,42 @@ which is 9,549 um2 of cells with scan flops, about 70 um2 of taps and 3,311 um2
 of macros. At 54% the core is 141.264 um wide and 169.560 um high, and the die
 144.936 um by 173.880 um. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+Changes after freeze
+--------------------
+
+Three fill-side changes came after the freeze, each for a case that the
+latency run, the seed sweep or a trial of queue switches showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - R beats that the latency bound does not count are taken up to the
+       whole of fill staging, which became a ring of 128 lines
+     - In the latency run's 400-cycle stall over five full pages only 4 R
+       beats were taken, so fill staging never held more than 9 lines and
+       the memory fabric's R channel was held for the whole stall. The same
+       stall now fills the ring with 128 lines, and the worst counted latency
+       stays at 6 cycles.
+   * - one unpacker line register per queue, in place of the window and the
+       spare window
+     - With records that run across lines every beat reads staging, so the
+       spare window never found a free cycle to copy another queue's held
+       line, and a switch to such a queue cost a load cycle. One-record
+       launches of 63 dwords that change queue at every launch ran at 0.924
+       to 0.935 beats per cycle, and the workload at seed 57 lost a fill
+       cycle where the spare held another queue's line.
+   * - a page cache per queue in the descriptor walk
+     - Without the load cycles the same launches reached 0.977 beats per
+       cycle, limited by the walk's table read at every queue switch. With
+       the cache they run at 1.000.
+
+The three changes add 956 flops, 3,466 cells (71,674 in all) and about
+570 um2 of cells with scan flops. In the frozen outline that is about 56%
+utilization instead of 54%.
 
 Data enters and leaves on opposite edges, so the block is cut into vertical
 bands from west to east. The widths below are for the 120 um estimate.
@@ -718,13 +782,16 @@ reference model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - full pages, B latency of 32 x ``TRACKER_DEPTH`` - 1
      - spill rate 1.0
    * - switch
-     - a different queue at every record
-     - spill rate 1.0, data
+     - a different queue at every record, then launches of eight or more
+       fill beats that change queue at every launch, with R at full rate
+     - spill rate 1.0, ``FIGURE fill_switch_beats_per_cycle`` at least 1.0,
+       data
    * - latency
      - records straddling lines, 1-dword records, R gaps of one and more
-       cycles, consumer stalls
+       cycles, consumer stalls, a stall of 400 cycles over five full pages
      - ``FIGURE fill_latency_cycles``, the worst over every counted R beat,
-       at most 6
+       at most 6, and at least 120 lines taken into fill staging during the
+       long stall
    * - hazard
      - launches for records in open pages, reads of slots just written, B
        in the compare cycle, full rings
