@@ -674,9 +674,11 @@ module rpe_fill_staging
   logic                       intake_last;
   logic [2:0]                 intake_burst;
 
+  // Enabled by the registered axi_rready alone, to keep axi_rvalid out of a
+  // gate enable. A load without a beat leaves intake_valid low.
   rpe_clock_gate u_intake_gate (
     .clk        (clk),
-    .enable     (reset || r_take),
+    .enable     (reset || axi_rready),
     .test_enable(scan_en),
     .gated_clk  (intake_clock)
   );
