@@ -22,7 +22,7 @@ KIT := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 STAMP := flow/scripts/stamp.sh
 
 .PHONY: all lib synth floorplan place cts grt route final gds picture placed-picture outline bumps check-floorplan \
-	check-floorplan-selftest early ir-early signoff-function model xcheck scan-sim scan-sim-selftest ci ci-layout clean FORCE
+	check-floorplan-selftest early ir-early signoff-function model sweep xcheck scan-sim scan-sim-selftest ci ci-layout clean FORCE
 
 all: place
 
@@ -200,6 +200,13 @@ signoff-function: $(MACRO_LIBS)
 
 model:
 	bash model/run.sh
+
+# every bench run for seeds 1 to SEEDS, JOBS at a time
+SEEDS ?= 70
+JOBS ?= 3
+
+sweep:
+	bash tests/sweep/run.sh -n $(SEEDS) -j $(JOBS)
 
 # four-state reset check of a gate-level netlist, the same one as scan-sim
 .PHONY: xcheck-selftest
