@@ -31,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=fullpage", "+test=switch", "+test=latency", "+test=hazard", "+test=errors", "+test=config", "+test=backpressure", "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=backpressure +seed=2"]
+    "plusargs": ["+test=workload +seeds=1,57", "+test=fullpage +seeds=1,21,33,34,36,57", "+test=switch", "+test=latency", "+test=hazard", "+test=errors", "+test=config", "+test=backpressure", "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=backpressure +seeds=2,59"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rpe_ref_model.sv",

@@ -637,6 +637,14 @@ package rpe_ref_model_pkg;
     endfunction
 
     // queries
+    // Lines accepted on R whose dwords have not all left on the fill port. Each queue's list is in
+    // stream order and loses its front as the fill port delivers, so its size is that queue's share.
+    function int lines_held();
+      int lines = 0;
+      foreach (queue[q]) lines += queue[q].waiting.size();
+      return lines;
+    endfunction
+
     function bit queue_busy(int q);
       return queue[q].dwords() > queue[q].delivered;
     endfunction

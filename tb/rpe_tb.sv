@@ -464,9 +464,20 @@ module rpe_tb;
   rpe_random     random;
   string         test_name = "";
   int            seed = 1;
+  int            seeds[$];
   longint        cycle = 0;
   longint        cycle_limit = 400000;
+  longint        pass_start_cycle = 0;
+  longint        idle_limit = 50000;
+  longint        last_transfer_cycle = 0;
+  int            last_apb_accesses = 0;
+  int            first_error_seed = -1;
   bit            finished = 1'b0;
+
+  // rate figures summed over the passes
+  longint        figure_beats[string];
+  longint        figure_cycles[string];
+  string         figure_order[$];
 
   // Reset pin samples, newest in bit 0. They start at ones so that no reset is assumed before the first edge.
   logic [3:0]    core_samples = '1;
@@ -772,10 +783,21 @@ module rpe_tb;
       drive_fill_ready();
     end
 
-    if (cycle > cycle_limit && !finished) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+    // deadlock
+    if (spill_handshake || launch_handshake || fill_handshake || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)
+        || (axi_bvalid && axi_bready) || (axi_arvalid && axi_arready) || (axi_rvalid && axi_rready) || !core_samples[0]
+        || apb_accesses != last_apb_accesses)
+      last_transfer_cycle = cycle;
+    last_apb_accesses = apb_accesses;
+    if (cycle > last_transfer_cycle + idle_limit && !finished) begin
+      fail($sformatf("no transfer on any port for %0d cycles: %s", idle_limit, model.pending()));
       finish_test();
     end
+    if (cycle > pass_start_cycle + cycle_limit && !finished) begin
+      fail($sformatf("watchdog: test %s seed %0d still running after %0d cycles", test_name, seed, cycle_limit));
+      finish_test();
+    end
+    if (model.errors > 0 && first_error_seed < 0) first_error_seed = seed;
     if (model.errors >= 20 && !finished) finish_test();
   end
 
@@ -1242,8 +1264,8 @@ module rpe_tb;
     end
     $display("workload window: cycles %0d to %0d, %0d spill beats, %0d fill beats",
              first_fill_cycle, last_spill_cycle, spill_total - spill_before_first_fill, fill_at_last_spill);
-    $display("FIGURE spill_beats_per_cycle %s", rate(spill_total - spill_before_first_fill, window));
-    $display("FIGURE fill_beats_per_cycle %s", rate(fill_at_last_spill, window));
+    add_rate("spill_beats_per_cycle", spill_total - spill_before_first_fill, window);
+    add_rate("fill_beats_per_cycle", fill_at_last_spill, window);
     if (spill_total - spill_before_first_fill < window)
       fail($sformatf("workload: spill port lost %0d cycles in the window", window - (spill_total - spill_before_first_fill)));
     if (fill_at_last_spill < window)
@@ -1282,8 +1304,9 @@ module rpe_tb;
     stop_traffic();
     wait_drained();
 
-    $display("full pages at B latency %0d: %0d spill beats in %0d cycles", memory.b_latency_max, spill_total, cycles);
-    $display("FIGURE spill_fullpage_beats_per_cycle %s", rate(spill_total, cycles));
+    $display("full pages at B latency %0d: %0d spill beats in %0d cycles, %s per cycle",
+             memory.b_latency_max, spill_total, cycles, rate(spill_total, cycles));
+    add_rate("spill_fullpage_beats_per_cycle", spill_total, cycles);
     if (spill_total < cycles) fail($sformatf("spill port lost %0d cycles with full pages", cycles - spill_total));
     check_counters();
 
@@ -1309,6 +1332,7 @@ module rpe_tb;
     wait_drained();
     $display("records of 56, 24, 40 and 52 dwords at B latency %0d: %0d spill beats in %0d cycles, %s per cycle",
              memory.b_latency_max, spill_total - start_total, cycles, rate(spill_total - start_total, cycles));
+    add_rate("spill_fullpage_beats_per_cycle", spill_total - start_total, cycles);
     if (spill_total - start_total < cycles)
       fail($sformatf("spill port lost %0d cycles with 56, 24, 40 and 52-dword records", cycles - (spill_total - start_total)));
     check_counters();
@@ -1337,6 +1361,73 @@ module rpe_tb;
     wait_drained();
     $display("switching at every record: %0d spill beats in %0d cycles, %s per cycle", spill_total, cycles, rate(spill_total, cycles));
     if (spill_total < cycles) fail($sformatf("spill port lost %0d cycles while switching queues", cycles - spill_total));
+    check_counters();
+    fill_switch();
+  endtask
+
+  // queue switch at every launch
+  // Every launch takes at least eight fill beats and names another queue than the launch before.
+  // The pages are written and answered before the first launch, and each AR is answered in the next
+  // cycle with no gaps, so the fill port must deliver a beat in every cycle from its first beat to
+  // the last beat of the last launch.
+  task automatic fill_switch();
+    int sizes[4] = '{63, 6, 57, 20};
+    int queues[$];
+    int counts[$];
+    int records[4] = '{0, 0, 0, 0};
+    int q = 0;
+    int waited = 0;
+    longint fill_before;
+    longint start;
+    longint beats;
+    longint cycles;
+    foreach (sizes[i]) set_record_size(i, sizes[i]);
+    for (int i = 0; i < 48; i++) begin
+      int per_record;
+      int count;
+      q = (q + random.range(1, 3)) % 4;
+      per_record = (sizes[q] + 7) / 8;
+      count = (8 + per_record - 1) / per_record + random.range(0, 1);
+      queues.push_back(q);
+      counts.push_back(count);
+      records[q] += count;
+    end
+
+    // A page more of each queue, so that every page these launches read is full and written.
+    for (int i = 0; i < 4; i++) void'(spill(i, records[i] + PAGE_DWORDS / sizes[i] + 1));
+    wait_spill_idle();
+    wait_cycles(600);
+    while ((model.outstanding.size() > 0 || memory.writes.size() > 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    memory.r_latency_min = 1;
+    memory.r_latency_max = 1;
+    memory.r_gap_percent = 0;
+    memory.ar_ready_percent = 100;
+
+    fill_before = fill_total;
+    foreach (queues[i]) launch(queues[i], counts[i]);
+    waited = 0;
+    while (fill_total == fill_before && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    start = last_fill_cycle;
+    while ((launch_jobs.size() > 0 || launch_valid || model.launches.size() > 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail("launches that switch queue were not delivered within 20000 cycles");
+    beats = fill_total - fill_before;
+    cycles = last_fill_cycle - start + 1;
+    $display("%0d launches switching queue at every launch, R one cycle after AR: %0d fill beats in %0d cycles, %s per cycle",
+             queues.size(), beats, cycles, rate(beats, cycles));
+    add_rate("fill_switch_beats_per_cycle", beats, cycles);
+    if (beats < cycles) fail($sformatf("fill port lost %0d cycles over launches that switch queue", cycles - beats));
+
+    for (int i = 0; i < 4; i++) launch(i, PAGE_DWORDS / sizes[i] + 1);
+    wait_drained();
     check_counters();
   endtask
 
@@ -1381,27 +1472,38 @@ module rpe_tb;
     end
 
     // consumer stall ahead of five full pages
+    // First five launches of a page each, then one launch of five pages, whose last lines are read
+    // while the lines taken during the stall drain and count for the latency.
     memory.r_gap_percent = 0;
     memory.r_latency_min = 4;
     memory.r_latency_max = 12;
     fill_stall_percent = 0;
     set_record_size(0, 8);
-    void'(spill(0, 5 * PAGE_DWORDS / 8));
-    wait_spill_idle();
-    wait_cycles(300);
-    fill_hold = 1'b1;
-    wait_cycles(2);
-    reads_before = r_total;
-    for (int i = 0; i < 5; i++) launch(0, PAGE_DWORDS / 8);
-    wait_cycles(400);
-    stalled_reads = r_total - reads_before;
-    fill_hold = 1'b0;
-    wait_drained();
-    $display("consumer stall: %0d R beats accepted in 400 cycles with fill_ready low", stalled_reads);
-    if (stalled_reads == 0) fail("no R beat was accepted during the consumer stall");
-
-    // Six one-beat lines waiting ahead of a new line already hold its first beat back for six cycles.
-    if (stalled_reads > 6) fail($sformatf("%0d R beats accepted with fill_ready low, more than 6 beats planned ahead", stalled_reads));
+    for (int launches = 5; launches >= 1; launches -= 4) begin
+      int held = 0;
+      longint samples_before;
+      void'(spill(0, 5 * PAGE_DWORDS / 8));
+      wait_spill_idle();
+      wait_cycles(300);
+      fill_hold = 1'b1;
+      wait_cycles(2);
+      reads_before = r_total;
+      for (int i = 0; i < launches; i++) launch(0, 5 * PAGE_DWORDS / 8 / launches);
+      repeat (400) begin
+        @(posedge clk);
+        if (model.lines_held() > held) held = model.lines_held();
+      end
+      stalled_reads = r_total - reads_before;
+      samples_before = model.latency_samples;
+      fill_hold = 1'b0;
+      wait_drained();
+      $display("consumer stall ahead of five pages in %s: %0d R beats accepted, fill staging held up to %0d lines, %0d R beats counted after it",
+               (launches == 1) ? "one launch" : "five launches", stalled_reads, held, model.latency_samples - samples_before);
+      if (held < 120)
+        fail($sformatf("fill staging held at most %0d lines during a consumer stall ahead of five pages, expected at least 120", held));
+      if (launches == 1 && model.latency_samples == samples_before)
+        fail("no R beat of the five-page launch was counted for the latency after the consumer stall");
+    end
 
     // short launches over shared lines
     // Lines shared by consecutive launches of a queue are held or read again, often with another
@@ -1971,6 +2073,60 @@ module rpe_tb;
     if (fabric_switches < 4) fail($sformatf("full-ring case reordered the spill port only %0d times", fabric_switches));
     check_counters();
     write_stall(sizes);
+    blocked_ring();
+  endtask
+
+  // beat of a full ring taken ahead of another queue's launch
+  // Queue 3's two-page ring is full and unread when one more beat of queue 3 is offered, and the
+  // port takes it. A launch of queue 2 follows, short of its records, with a launch of queue 3
+  // behind it. The queue fabric keeps its ordering rule, because the queue 3 beat has been taken.
+  // Queue 2's beats must pass the waiting queue 3 beat, since only queue 3's launch can free its ring.
+  task automatic blocked_ring();
+    rpe_queue_model full = model.queue[3];
+    longint target;
+    int blocked;
+    int waited = 0;
+    memory_defaults();
+    fill_ready_percent = 100;
+    fill_stall_percent = 0;
+    spill_gap_percent = 0;
+    launch_gap_percent = 0;
+    set_ring(2, ring_base(2, 6), 64);
+    set_ring(3, ring_base(3, 6), 2);
+    set_record_size(2, 8);
+    set_record_size(3, 8);
+    void'(spill(3, 2 * PAGE_DWORDS / 8));
+    wait_spill_idle();
+    wait_cycles(400);
+    if (full.slot_page[0] == null || full.slot_page[1] == null || full.slot_page[0].received != 0)
+      fail("queue 3's two-page ring was not full of unread pages before its extra beat");
+
+    fabric_order = 1'b1;
+    target = model.queue[2].delivered + 40 * 8;
+    blocked = spill(3, 1);
+    launch(2, 40, blocked, 0);
+    void'(spill(2, 40));
+    launch(3, 2 * PAGE_DWORDS / 8 + 1);
+    while (model.queue[2].delivered < target && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    fabric_order = 1'b0;
+    if (waited < 3000) begin
+      $display("full ring: queue 2's launch delivered %0d cycles after a queue 3 beat for its full ring was taken",
+               cycle - spill_done_cycle[blocked]);
+      wait_drained();
+      check_counters();
+      return;
+    end
+
+    // deadlock, cleared by a core reset so that the run goes on
+    fail($sformatf("queue 2's launch got %0d of its 320 dwords in 3000 cycles while a beat of queue 3 waited on its full ring",
+                   320 - (target - model.queue[2].delivered)));
+    @(negedge clk);
+    core_reset_pulse(8);
+    wait_ready();
+    apb_write(REG_IRQ_ENABLE, 32'h7);
   endtask
 
   // AW and W held low
@@ -2371,13 +2527,115 @@ module rpe_tb;
     check_counters();
   endtask
 
+  // A rate figure of several passes is their beats over their cycles.
+  function automatic void add_rate(string name, longint beats, longint cycles);
+    if (!figure_beats.exists(name)) begin
+      figure_beats[name] = 0;
+      figure_cycles[name] = 0;
+      figure_order.push_back(name);
+    end
+    figure_beats[name] += beats;
+    figure_cycles[name] += cycles;
+  endfunction
+
+  // bench state as at time 0
+  function automatic void bench_defaults();
+    clear_traffic();
+    spill_beat = 0;
+    spill_beats = 1;
+    spill_records_left = 0;
+    spill_job_beat = 0;
+    spill_gap_percent = 0;
+    launch_gap_percent = 0;
+    fabric_order = 1'b0;
+    spill_offer_queue = 0;
+    fabric_switches = 0;
+    spill_after_reset = 1'b0;
+    fill_ready_percent = 100;
+    fill_stall_percent = 0;
+    fill_stall_max = 1;
+    fill_stall_left = 0;
+    fill_hold = 1'b0;
+    policy_enabled = 1'b0;
+    policy_generation++;
+    policy_age = 200;
+    policy_period_low = 30;
+    policy_period_high = 120;
+    policy_split = 1'b0;
+    generator_enabled = 1'b0;
+    generator_generation++;
+    generator_records_max = 20;
+    full_pages_only = 1'b0;
+    spill_total = 0;
+    fill_total = 0;
+    first_spill_cycle = -1;
+    last_spill_cycle = -1;
+    first_fill_cycle = -1;
+    spill_before_first_fill = 0;
+    fill_at_last_spill = 0;
+    last_fill_cycle = -1;
+    r_total = 0;
+    memory_wait_cycles = 0;
+    spill_wait_cycles = 0;
+    spill_queue = '0;
+    spill_last = 1'b0;
+    spill_data = '0;
+    launch_data = '0;
+    foreach (model.queue[q]) begin
+      model.set_ring(q, 0, 64);
+      model.set_record_size(q, 8);
+    end
+  endfunction
+
+  // Both resets again, at a time where clk and pclk stand in the same phase as at time 0, so that the
+  // next seed's pass repeats a run started with +seed=N cycle for cycle. The time comes from counting
+  // clk edges, because Verilator dropped the fraction of a ns from a delay computed from $realtime.
+  task automatic restart();
+    longint period_ps = longint'(period_ns * 1000.0);
+    longint repeat_cycles = 1;
+    while ((repeat_cycles * period_ps) % 5000 != 0) repeat_cycles++;
+
+    // The falling clk edge after rising edge n is at n periods.
+    do @(negedge clk); while (cycle % repeat_cycles != 0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    bench_defaults();
+  endtask
+
+  function automatic void parse_seeds();
+    string list;
+    int value = 0;
+    bit digits = 1'b0;
+    if (!$value$plusargs("seeds=%s", list)) begin
+      seeds.push_back(seed);
+      return;
+    end
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] >= "0" && list[i] <= "9") begin
+        value = 10 * value + (list[i] - "0");
+        digits = 1'b1;
+      end else if (i == list.len() || list[i] == ",") begin
+        if (!digits) fail($sformatf("+seeds=%s is not a list of seeds", list));
+        else seeds.push_back(value);
+        value = 0;
+        digits = 1'b0;
+      end else begin
+        fail($sformatf("+seeds=%s is not a list of seeds", list));
+        return;
+      end
+    end
+  endfunction
+
   task automatic finish_test();
     finished = 1'b1;
+    foreach (figure_order[i])
+      $display("FIGURE %s %s", figure_order[i], rate(figure_beats[figure_order[i]], figure_cycles[figure_order[i]]));
     if (model.errors == 0) begin
       $display("test %s: %0d cycles, %0d spill beats, %0d fill beats", test_name, cycle, model.spill_beats, model.fill_beats);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: test %s, %0d errors, first at cycle %0d", test_name, model.errors, model.first_error_cycle);
+      $display("BENCH FAIL: test %s, %0d errors, first at cycle %0d with seed %0d", test_name, model.errors,
+               model.first_error_cycle, (first_error_seed < 0) ? seed : first_error_seed);
     end
     $finish;
   endtask
@@ -2386,6 +2644,18 @@ module rpe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     model = new();
+    parse_seeds();
+    foreach (seeds[pass]) begin
+      if (pass > 0) restart();
+      seed = seeds[pass];
+      pass_start_cycle = cycle;
+      if (seeds.size() > 1) $display("pass %0d: test %s seed %0d from cycle %0d", pass + 1, test_name, seed, cycle);
+      run_test();
+    end
+    finish_test();
+  end
+
+  task automatic run_test();
     random = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'(test_name.len()));
     memory = new(random.next() ^ 64'h5555);
     memory_defaults();
@@ -2407,7 +2677,6 @@ module rpe_tb;
     endcase
     wait_drained();
     model.final_check();
-    finish_test();
-  end
+  endtask
 
 endmodule
