@@ -169,6 +169,7 @@ package rpe_ref_model_pkg;
     int     last_slot = 0;
     bit [2:0] status = '0;
     int     worst_latency = 0;
+    longint worst_latency_cycle = 0;
     longint latency_samples = 0;
     longint spill_beats = 0;
     longint fill_beats = 0;
@@ -528,7 +529,10 @@ package rpe_ref_model_pkg;
         if (!s.waiting[i].measured && s.waiting[i].eligible) begin
           int latency = int'(cycle - s.waiting[i].cycle);
           latency_samples++;
-          if (latency > worst_latency) worst_latency = latency;
+          if (latency > worst_latency) begin
+            worst_latency = latency;
+            worst_latency_cycle = s.waiting[i].cycle;
+          end
         end
         s.waiting[i].measured = 1'b1;
       end

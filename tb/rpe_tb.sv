@@ -1497,8 +1497,8 @@ module rpe_tb;
       samples_before = model.latency_samples;
       fill_hold = 1'b0;
       wait_drained();
-      $display("consumer stall ahead of five pages in %s: %0d R beats accepted, fill staging held up to %0d lines, %0d R beats counted after it",
-               (launches == 1) ? "one launch" : "five launches", stalled_reads, held, model.latency_samples - samples_before);
+      $display("consumer stall ahead of five pages in %0d launches: %0d R beats accepted, fill staging held up to %0d lines, %0d R beats counted after it",
+               launches, stalled_reads, held, model.latency_samples - samples_before);
       if (held < 120)
         fail($sformatf("fill staging held at most %0d lines during a consumer stall ahead of five pages, expected at least 120", held));
       if (launches == 1 && model.latency_samples == samples_before)
@@ -1582,7 +1582,22 @@ module rpe_tb;
       if (beats < cycles && waits == 0)
         fail($sformatf("fill port lost %0d cycles over 63-dword launches with R at full rate", cycles - beats));
     end
-    $display("fill latency: worst %0d cycles over %0d R beats", model.worst_latency, model.latency_samples);
+
+    // head launch short of records ahead of five resident pages
+    // Queue 3's five pages would fill fill staging on their own, so the lines of the later launch
+    // must leave room for the records of queue 0 that arrive 1,000 cycles after both launches.
+    memory.r_latency_min = 2;
+    memory.r_latency_max = 6;
+    void'(spill(3, 5 * PAGE_DWORDS / sizes[3]));
+    wait_spill_idle();
+    wait_cycles(600);
+    launch(0, 40);
+    launch(3, 5 * PAGE_DWORDS / sizes[3]);
+    wait_cycles(1000);
+    void'(spill(0, 40));
+    wait_drained();
+    $display("fill latency: worst %0d cycles over %0d R beats, first for the R beat of cycle %0d",
+             model.worst_latency, model.latency_samples, model.worst_latency_cycle);
     $display("FIGURE fill_latency_cycles %0d", model.worst_latency);
     if (model.latency_samples < 200) fail($sformatf("only %0d R beats qualified for the latency figure", model.latency_samples));
     if (model.worst_latency > 6) fail($sformatf("fill latency %0d cycles is over 6", model.worst_latency));
