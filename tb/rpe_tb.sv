@@ -697,7 +697,9 @@ module rpe_tb;
       if (axi_arvalid && !(last_arvalid && !last_arready)) model.ar_check(longint'(axi_araddr), int'(axi_arlen));
       if (axi_arvalid && axi_arready) model.ar_accept(longint'(axi_araddr), int'(axi_arlen));
       if (axi_rvalid && axi_rready) begin
-        model.r_beat(axi_rdata, axi_rresp, axi_rlast, fill_ready);
+        // axi_rready comes from a register, so only a beat with fill_ready also high in the cycle
+        // before counts for the latency.
+        model.r_beat(axi_rdata, axi_rresp, axi_rlast, fill_ready && last_fill_ready);
         r_total++;
       end
       if (axi_rready && !axi_rvalid && memory.reads.size() > 0) memory_wait_cycles++;
