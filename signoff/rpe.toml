@@ -103,4 +103,3 @@ reason = "the flow swaps every flop for a scan flop before placement and stitche
 
 [power]
 mode = "func"
-workload = "test=workload"
