@@ -5,8 +5,8 @@ Pitohui-RPE design review
 The plan was reviewed twice before the design work, by working concrete
 cases through it, and the table keeps every finding, its fix and the
 test or run that covers it (O, E and B from the first review, R from the
-second). The spill-side changes after RTL freeze were reviewed the same way
-(S).
+second). The spill-side and fill-side changes after RTL freeze were
+reviewed the same way (S and F).
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,9 @@ second). The spill-side changes after RTL freeze were reviewed the same way
      - The partly used last line of a launch stays in fill staging for the
        queue's next launch, so no line is read twice. The fill planner and the
        descriptor walk prepare the next launch while the current one is read,
-       and the unpacker keeps a second window register, so one-record
-       launches of 63 dwords run at one beat per cycle.
+       and since the freeze the unpacker keeps the line in its queue's own
+       line register, so one-record launches of 63 dwords run at one beat
+       per cycle.
      - latency run with one-record launches (320 beats in 320 cycles),
        workload run, which checks that no line is read twice
    * - R6
@@ -250,3 +251,37 @@ second). The spill-side changes after RTL freeze were reviewed the same way
      - The row now gives the earliest ``axi_arvalid`` as three cycles after
        the B handshake.
      - hazard run with R one cycle after the AR
+   * - F1
+     - Queue 1 has 1-dword records and a launch of three takes records 0 to
+       2 from a page forced closed at five dwords. Records 3 and 4 stay in
+       the held line, the slot is released, and the ring pointers show the
+       queue idle, so a write to ``RECORD_SIZE(1)`` would be accepted.
+     - serious
+     - A queue's busy state also covers its held line, through the page use
+       and the held dword count that the unpacker keeps, and the interface
+       says the engine keeps a held line, not fill staging.
+     - config run, writes to busy queues
+   * - F2
+     - ``axi_rready`` is decided a cycle ahead, so a launch end seen two
+       cycles late let the fourth line of the next launch in without the
+       horizon check, and its first beat left 25 cycles after its R beat.
+     - minor
+     - Fill staging takes the unpacker's launch end in the same cycle, and
+       an R beat counts toward the bound only if ``fill_ready`` was also
+       high in the cycle before its handshake.
+     - latency run, 70 seeds in the sweep
+   * - F3
+     - A 128-entry arrival list with a launch number per line would cost
+       about 2,500 flops, 59% utilization in the frozen outline.
+     - minor
+     - Held lines leave the pool for the unpacker's registers, so lines
+       free in arrival order and fill staging is a ring with no list or
+       free map. The launch number is kept only for the planned lines.
+     - latency run with the 400-cycle stall, which fills all 128 lines
+   * - F4
+     - The held line's staging entry and its error bit are freed when the
+       launch ends, so an R error in a held line would be lost.
+     - minor
+     - Each queue's line register carries its valid bit, dword count and
+       error bit.
+     - errors run

@@ -591,7 +591,13 @@ The RTL is frozen at ``TRACKER_DEPTH`` = 16. Synthesis gives 68,208 cells,
 which is 9,549 um2 of cells with scan flops, about 70 um2 of taps and 3,311 um2
 of macros. At 54% the core is 141.264 um wide and 169.560 um high, and the die
 144.936 um by 173.880 um. A later RTL change needs a reason from a report, a
-review or a failing test. The spill side changed after freeze as follows.
+review or a failing test, and each one since is listed below.
+
+Changes after freeze
+--------------------
+
+Three spill-side changes came after the freeze, for a deadlock and lost
+cycles that the seed sweep found and a setup miss in the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -610,17 +616,16 @@ review or a failing test. The spill side changed after freeze as follows.
        is free
      - fullpage at seeds 21, 33, 34, 36 and 57 lost 2 to 10 spill cycles,
        because an ID came back to AW three cycles after its B
-   * - ``rpe_writeback``, ``rpe_tracker``, ``rpe_spill_packer``
+   * - ``rpe_writeback``, ``rpe_tracker``, ``rpe_spill_packer``,
+       ``rpe_fill_staging``
      - clock-gate enables taken from flops, with the port handshake in the
        registers' D path
      - ``axi_wready`` reached the W data gate's enable in the same cycle,
-       setup -30.6 ps at SS with the gate clocked 193 ps early
+       setup -30.6 ps at SS with the gate clocked 193 ps early, and
+       ``axi_rvalid`` reached fill staging's intake gate the same way
 
-Changes after freeze
---------------------
-
-Three fill-side changes came after the freeze, each for a case that the
-latency run, the seed sweep or a trial of queue switches showed.
+Three fill-side changes followed, each for a case that the latency run, the
+seed sweep or a trial of queue switches showed.
 
 .. list-table::
    :header-rows: 1
