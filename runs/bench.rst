@@ -153,3 +153,92 @@ for back-pressure), found three weaknesses that are still open:
   waits (a trial outside the bench): the fill port loses 40 to 80 cycles at
   queue switches in each mix, for example 224 beats in 264 cycles at seed 3.
   The look-ahead removes the switch cost only between launches of one queue.
+
+Changes after freeze
+====================
+
+The seed sweep and the routed layout's sign-off gave the reasons for six RTL
+changes after freeze (Pitohui-RPE plan, Changes after freeze). Each failing
+seed is now a pass of a sign-off run: ``workload`` folds seeds 1 and 57,
+``fullpage`` seeds 1, 21, 33, 34, 36 and 57, and the twelfth run is
+backpressure at seeds 2 and 59 (``+seeds=`` restarts the bench between
+passes, so each pass repeats its seed cycle for cycle). The backpressure run
+also ends with a directed phase in which queue 3's ring is full and one of
+its beats has been taken when a launch of queue 2, short of records, arrives.
+
+The causes:
+
+* backpressure, seed 59: the queue 2 beat waited in the packer behind queue
+  3's held beat. The packer now has two input slots, and a beat of another
+  queue passes a beat that its own queue holds.
+* fullpage, seeds 21, 33, 34, 36 and 57: every lost cycle came from a full
+  spill staging pool. A tracker ID went back out on AW three cycles after its
+  B, so 16 entries carried 16 pages in 514 cycles instead of 512 at B latency
+  511. With every entry in use, the ID answered on B now goes out on AW in
+  the next cycle.
+* workload, seed 57, and queue switches: the unpacker's spare window never
+  found a free cycle to copy another queue's held line, so a switch to that
+  queue cost a load cycle. Each queue now has its own line register.
+* fill staging held at most 4 lines in the latency run's 400-cycle stall.
+  R beats that the latency bound does not count are now taken up to the
+  whole ring of 128 lines.
+
+The new checks failed on the frozen RTL, which shows that they catch these
+misses::
+
+    ERROR cycle 19420: workload: fill port lost 1 cycles in the window
+    ERROR cycle 23771: spill port lost 10 cycles with full pages
+    ERROR cycle 6856: fill port lost 9 cycles over launches that switch queue
+    ERROR cycle 10351: fill staging held at most 4 lines during a consumer stall ahead of five pages, expected at least 120
+    ERROR cycle 38871: queue 2's launch got 0 of its 320 dwords in 3000 cycles while a beat of queue 3 waited on its full ring
+    ERROR cycle 96310: no transfer on any port for 50000 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen RTL
+     - changed RTL
+   * - bench runs passing (sign-off items)
+     - 10 of 16
+     - 16 of 16
+   * - workload spill and fill beats per cycle
+     - 1.000 and 0.999 (seed 57)
+     - 1.000 and 1.000
+   * - full-page spill beats per cycle
+     - 0.999 (seeds 21, 33, 34, 36, 57)
+     - 1.000
+   * - fill beats per cycle, launches that switch queue
+     - 0.982 (500 beats in 509 cycles)
+     - 1.000
+   * - fill staging lines held in the 400-cycle stall
+     - 4
+     - 128
+   * - worst counted fill latency, cycles
+     - 6
+     - 6
+   * - seed sweep, seeds 1 to 70 of every run
+     - 7 of 770 fail
+     - 770 pass
+   * - line and branch coverage
+     - 99.88% and 99.36%
+     - 99.74% and 99.48%
+   * - mutants, all and control
+     - 25 of 30 and 18 of 20
+     - 26 of 30 and 17 of 20
+   * - bench simulation, all runs
+     - 16.0 s
+     - 31.9 s
+
+The changed RTL's figures come from ``signoff run signoff/rpe.toml --only
+lock,design,bench,coverage,mutants`` and ``make sweep`` at commit
+``10977cd``. An R beat now counts toward the latency bound only if
+``fill_ready`` was also high in the cycle before its handshake, because
+``axi_rready`` is a register output (Pitohui-RPE interface, Fill latency).
+
+Still open: with two beats of a full queue held, for example both beats of a
+9-dword record, ``spill_ready`` stays low for every queue, and the ports do
+not show a full ring. No bench run builds that case, and the interface leaves
+it to the queue fabric. While one beat waits on a full ring the other queues
+get one beat every two cycles, which no run measures.
+
