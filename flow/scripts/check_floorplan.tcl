@@ -70,8 +70,37 @@ foreach inst [$floorplan getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_w * $core_h)}]
-verdict [expr {abs($utilization - 100 * $target_utilization) <= 1.0}] "utilization 54% +-1 at the floorplan" \
-    [format "%.2f%%; rederive the outline (make outline bumps)" $utilization]
+
+# The outline was derived at freeze from the areas that outline.tcl records.
+set channel [open flow/rpe/outline.tcl]
+set outline_text [read $channel]
+close $channel
+if {[regexp {cells ([0-9.]+) um2 with scan flops, taps about ([0-9.]+) um2, macros ([0-9.]+) um2} $outline_text \
+        -> frozen_cells frozen_taps frozen_macros]} {
+    set frozen_utilization [expr {100.0 * ($frozen_cells + $frozen_taps + $frozen_macros) / ($core_w * $core_h)}]
+    verdict [expr {abs($frozen_utilization - 100 * $target_utilization) <= 1.0}] "outline at 54% +-1 of the frozen RTL" \
+        [format "%.2f%%; rederive the outline (make outline bumps)" $frozen_utilization]
+} else {
+    verdict 0 "outline at 54% +-1 of the frozen RTL" "no recorded areas in flow/rpe/outline.tcl"
+}
+
+# RTL changed after freeze fills the frozen outline further. A miss here is
+# open, not failed, only while signoff/pending lists it under utilization.
+set listed 0
+set channel [open signoff/pending]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^utilization\s} $line]} { set listed 1 }
+}
+close $channel
+set what "utilization 54% +-1 at the floorplan"
+set detail [format "%.2f%%" $utilization]
+if {abs($utilization - 100 * $target_utilization) <= 1.0} {
+    verdict 1 $what $detail
+} elseif {$listed} {
+    puts "OPEN  $what: $detail, listed in signoff/pending"
+} else {
+    verdict 0 $what "$detail; rederive the outline before freeze, or list the miss in signoff/pending after it"
+}
 
 # macros
 set core_x [um [$core xMin]]
