@@ -109,15 +109,25 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/rpe/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	cat $(BUILD)/route.rpt
 
-# filler, final database, DEF, netlist and SDC, timed on extracted parasitics
-final: $(BUILD)/final.odb
+# filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
+# for each mode and corner
+final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
 $(BUILD)/final.hash: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc &: $(BUILD)/final.hash
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
-	cat $(BUILD)/final.rpt
+
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/final_$(mode)_$(corner).rpt))
+
+$(FINAL_TIMING): $(BUILD)/final_%.rpt: $(BUILD)/final.odb $(BUILD)/final.spef flow/rpe/rpe_func.sdc flow/rpe/rpe_shift.sdc
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) -log $(BUILD)/final_$*.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final_$*.log; exit 1; }
+
+$(BUILD)/final.rpt: $(FINAL_TIMING)
+	cat $^ > $@
+	cat $@
 
 # GDS from the final DEF, with the kit's cells
 PYTHON_EXE ?= python3
