@@ -21,7 +21,7 @@ KIT := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 # Each stage's stamp holds a hash of its inputs and changes only with their content.
 STAMP := flow/scripts/stamp.sh
 
-.PHONY: all lib synth floorplan place cts grt route final gds picture placed-picture outline bumps check-floorplan \
+.PHONY: all lib synth floorplan place cts grt route eco final gds picture placed-picture outline bumps check-floorplan \
 	check-floorplan-selftest early ir-early signoff-function model xcheck scan-sim scan-sim-selftest ci ci-layout clean FORCE
 
 all: place
@@ -108,6 +108,22 @@ $(BUILD)/route.hash: $(BUILD)/grt.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/rpe/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	cat $(BUILD)/route.rpt
+
+# Slew, setup and hold repair on the routed database, rerouting only the nets it
+# changes, then filler: extraction, repair and routing each in a session of
+# their own. The final stage still starts from route.odb, since the ECO's
+# routing does not end clean yet.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/eco.tcl $(STAGE_SCRIPTS) $(KIT)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	for step in extract repair route; do \
+		ECO_STEP=$$step $(OPENROAD) -log $(BUILD)/eco_$$step.log flow/rpe/eco.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/eco_$$step.log; exit 1; }; \
+	done
+	cat $(BUILD)/eco.rpt
 
 # filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
 # for each mode and corner
