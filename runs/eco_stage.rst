@@ -1,0 +1,244 @@
+=============================================
+ECO stage on the routed layout, final timing
+=============================================
+
+This run had two aims: to make the flow's final timing read what sign-off
+reads, and to add a stage between route and final that repairs slew, setup
+and hold on the routed database and reroutes only the nets it changes. All
+runs started from the frozen layout's ``route.odb`` and ``final.odb`` at
+``2f833ba``, with at most 4 threads for OpenROAD.
+
+The final timing now agrees with sign-off to the picosecond. The ECO's repair
+works, but its routing does not end clean yet, so ``make final`` still starts
+from ``route.odb``. The figures below come from ``cd11566``'s scripts, which
+differ from the ones that ran only in comments and in one setting that
+changed nothing (the via resistances, set again to the values already in
+the database).
+
+Final timing
+============
+
+The old final report timed SS and FF in one session, and read the SDC, whose
+port budgets count from the clock arrivals, while the parasitics were still
+estimated from placement. Sign-off times one corner a session and reads the
+SPEF first. On the frozen layout the old report read setup -55.9 ps at SS and
+hold +1.6 ps at FF, while sign-off read -35.4 ps and -12.3 ps. We did not
+measure which of the two differences caused how much.
+
+``flow/rpe/final.tcl`` now extracts the SPEF as before. Then ``make final``
+runs one session for each mode and corner (SS, TT, FF), reading that corner's
+Liberty, the SPEF, the mode's SDC and the SPEF again, as sign-off does. The
+cut layers already carry the platform's via resistances in the database
+(V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 6.3), the same values
+sign-off sets before its own extraction.
+
+On the frozen ``final.odb``, the flow's figures and sign-off's are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, flow (ps)
+     - setup, sign-off (ps)
+     - hold, flow (ps)
+     - hold, sign-off (ps)
+     - slew pins over, flow
+   * - func SS
+     - -35.4
+     - -35.4
+     - +20.9
+     - +20.9
+     - 49
+   * - func TT
+     - +93.3
+     - +93.3
+     - -1.3
+     - -1.3
+     - 39
+   * - func FF
+     - +155.5
+     - +155.5
+     - -12.3 (265 endpoints, -1.29 ns in all)
+     - -12.3 (265 endpoints, -1.29 ns in all)
+     - 39
+   * - shift SS
+     - +598.5
+     - +598.5
+     - +34.2
+     - +34.2
+     - 49
+   * - shift TT
+     - +703.2
+     - +703.2
+     - +13.9
+     - +13.9
+     - 39
+   * - shift FF
+     - +759.4
+     - +759.4
+     - +1.6
+     - +1.6
+     - 39
+
+The slew counts match the ones sign-off lists for the same layout (49 pins
+at SS, 39 at TT and FF).
+
+ECO recipe
+==========
+
+``make eco`` runs ``flow/rpe/eco.tcl`` three times (``ECO_STEP``):
+
+1. ``extract`` writes ``route.spef`` from ``route.odb``. It has a session of
+   its own because extraction drops the router's patches from the database.
+2. ``repair`` loads SS, TT and FF in one session, reads the SPEF for each
+   corner, and runs ``repair_design -slew_margin 20``, then setup repair by
+   sizing, Vt swap and pin swap (no buffer removal, which crashes on a
+   routed database, and no cloning), then hold repair with a 10 ps margin.
+   One session is used because hold buffers at FF and TT must not break setup
+   at SS. The SDC has no generated clock, and every port budget has a
+   reference pin at its own corner, so the corners do not mix.
+   Cells that the repair did not touch are set LOCKED for
+   ``detailed_placement`` and get their status back after it. The wires go
+   from every net whose pins changed or whose cells moved, resized cells
+   included, while a Vt swap keeps its wires. New and changed cells get the
+   pin access of an unchanged cell of the same master, orientation and
+   track offsets. A plain ``global_route`` then routes only the nets without
+   wires, and the step writes ``eco_repaired.odb``.
+3. ``route`` takes every other net without a port from the router: its pins
+   are disconnected, its wire is detached, and where the changed nets'
+   guides run, its shapes become obstructions. After ``detailed_route`` the
+   pins and wires are put back, then filler and ``global_connect``.
+
+Repair
+======
+
+The three-corner session read the frozen layout within 0.4 ps of sign-off
+(setup SS -35.2 ps, hold TT -1.7 ps, hold FF -12.6 ps). The repair step took
+8.5 minutes and the extraction 40 s::
+
+    [INFO RSZ-0034] Found 47 slew violations.
+    [INFO RSZ-0039] Resized 9 instances.
+    [INFO RSZ-0038] Inserted 24 buffers in 41 nets.
+    [INFO RSZ-0051] Resized 19 instances: 9 up, 0 up match, 0 down, 10 VT
+    [INFO RSZ-0043] Swapped pins on 5 instances.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 783 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 767 hold buffers.
+
+.. list-table:: Worst slack before and after the repair, before rerouting
+   :header-rows: 1
+
+   * - figure
+     - before (ps)
+     - after (ps)
+   * - setup SS
+     - -35.2
+     - -30.7
+   * - hold SS
+     - +21.1
+     - +34.2
+   * - hold TT
+     - -1.7
+     - +21.5
+   * - hold FF
+     - -12.6
+     - +10.0
+   * - slew violations
+     - 49
+     - 6
+
+The "after" figures keep the extracted parasitics of the old nets and have
+none for the new ones, so they are optimistic. The output path to
+``axi_wdata[227]`` was repaired. The input path from ``axi_wready`` to the
+writeback's data clock gate (ENA) stays at -30.7 ps, because its cause is the
+gate's early clock, which sizing cannot move. Legalization moved 808 new and
+resized cells, by 6.5 um at most, and ``check_placement`` found nothing.
+1,638 nets lost their wires, and global routing of those took 78 s.
+
+Routing
+=======
+
+The routing does not end clean. The route step ran for 57 minutes before it
+was stopped in the router's 12th iteration, 93 violations short of clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - pin access, whole block
+     - 8 min 28 s
+     - needed for 2 cells that had no class peer
+   * - iteration 0
+     - 19 min 13 s
+     - 1,692 violations, 26.9 GB peak
+   * - iteration 1
+     - 17 min 20 s
+     - 322
+   * - iteration 2
+     - 2 min 20 s
+     - 256
+   * - iterations 3 to 10
+     - 8 min
+     - 111, 105, 105, 105, 105, 94, 94, 93
+
+The violations at iteration 10::
+
+    Viol/Layer          M2     M3
+    EOL                  2      0
+    Metal Spacing       12      1
+    Short               36      0
+    eolKeepOut          42      0
+
+The router cannot move the obstructions, so we expect that the M2 shorts
+come from new or moved cells placed under the M2 wires of nets that keep
+their routes. This has not been checked. The next step is to reroute those
+nets as well, that is, every net whose wire crosses the footprint of a new
+or moved cell.
+
+How we got there:
+
+- A plain ``detailed_route`` on the routed database sweeps the whole block
+  in its first three iterations, with every net that has wires in each
+  worker. With 4 changed nets it reached 10% of the first iteration after
+  4 min 56 s at 4 threads, which is about 50 minutes for the iteration.
+- Making the kept nets special, with their shapes as special wiring, failed
+  at once with ``DRT-0053 updateGCWorker cannot find frNet in DRWorker``
+  and grew to 42 GB. Giving them the POWER type changed nothing.
+- Disconnecting a port from its net crashes the router
+  (``TopLayerBTermHandler::processBTermsAboveTopLayer``), so the 1,347 nets
+  with ports keep their routes and stay in the sweep.
+- With the kept nets taken out and their shapes within two gcells of the
+  changed guides as obstructions, one inserted buffer and one Vt swap routed
+  clean in 14 min 46 s (53,396 obstructions, 11.2 GB, 27 violations after
+  the first iteration and none after the second). For the full ECO the same
+  margin made 1.45 million obstructions, and the router passed 32 GB and was
+  stopped, so the margin is now zero (697,913 obstructions, 27.9 GB).
+- ``global_route -start_incremental`` and ``-end_incremental`` around
+  ``insert_buffer`` gave the new net a guide that missed the moved load pin
+  (``DRT-0218 Guide is not connected to design``). A plain ``global_route``
+  after the wires are gone routes only the nets without wires.
+- ``swapMaster`` keeps the old master's pin access index and access points,
+  and a new cell has none that fits. ``detailed_route -no_pin_access`` then
+  stops in ``GuideProcessor::coverPins`` or with ``DRT-0218``. The ECO
+  therefore copies the access of a class peer, uses another Vt of the same
+  layout as a stand-in where the own Vt has no peer, and leaves the rest to
+  the router's pin access on the whole block.
+
+Open
+====
+
+- The ECO's routing ends with violations, so there is no ``eco.odb``. The
+  final stage still reads ``route.odb``, and no final timing or sign-off run
+  exists for a repaired layout.
+- The setup miss into the writeback's data clock gate stays, as explained
+  above.
+- The repair's figures are not on extracted parasitics of the new nets.
+- Wires of kept nets more than the guides' own gcells away from a changed
+  net are hidden from the router. A route that strays there is not checked
+  by the router, only by sign-off's routing and DRC checks.
+- The whole ECO took about 66 minutes (40 s, 8.5 min, then 57 min of
+  routing before it was stopped), against a budget of well under an hour.
+  The routing alone needs the two sweeps of the first iterations (36 min)
+  and, while any cell lacks a class peer, the pin access of the whole block.
