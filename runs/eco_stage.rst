@@ -81,7 +81,9 @@ On the frozen ``final.odb``, the flow's figures and sign-off's are the same:
      - 39
 
 The slew counts match the ones sign-off lists for the same layout (49 pins
-at SS, 39 at TT and FF).
+at SS, 39 at TT and FF). ``make -j4 THREADS=1 -o build/rpe/route.odb final``
+at ``cd11566`` took 6 min 36 s and gave the same figures. The ``-o`` keeps
+make from routing again, since ``THREADS`` is part of the stage hashes.
 
 ECO recipe
 ==========
