@@ -193,11 +193,11 @@ The violations at iteration 10::
     Short               36      0
     eolKeepOut          42      0
 
-The router cannot move the obstructions, so we expect that the M2 shorts
-come from new or moved cells placed under the M2 wires of nets that keep
-their routes. This has not been checked. The next step is to reroute those
-nets as well, that is, every net whose wire crosses the footprint of a new
-or moved cell.
+The router cannot move the obstructions. In ``eco_repaired.odb``, 513 of the
+808 new and resized cells lie under M1 or M2 shapes of 594 nets that keep
+their wires, so we expect the M2 shorts and keep-outs to sit there. The
+markers themselves were not written, since the run was stopped, so this is
+not confirmed. The next step is to reroute those 594 nets as well.
 
 How we got there:
 
