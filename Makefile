@@ -21,7 +21,7 @@ KIT := FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
 # Each stage's stamp holds a hash of its inputs and changes only with their content.
 STAMP := flow/scripts/stamp.sh
 
-.PHONY: all lib synth floorplan place cts grt route final gds picture placed-picture outline bumps check-floorplan \
+.PHONY: all lib synth floorplan place cts grt route eco final gds picture placed-picture outline bumps check-floorplan \
 	check-floorplan-selftest early ir-early signoff-function model sweep xcheck scan-sim scan-sim-selftest ci ci-layout clean FORCE
 
 all: place
@@ -109,15 +109,41 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/rpe/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	cat $(BUILD)/route.rpt
 
-# filler, final database, DEF, netlist and SDC, timed on extracted parasitics
-final: $(BUILD)/final.odb
+# Slew, setup and hold repair on the routed database, rerouting only the nets it
+# changes, then filler: extraction, repair and routing each in a session of
+# their own. The final stage still starts from route.odb, since the ECO's
+# routing does not end clean yet.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/eco.tcl $(STAGE_SCRIPTS) $(KIT)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	for step in extract repair route; do \
+		ECO_STEP=$$step $(OPENROAD) -log $(BUILD)/eco_$$step.log flow/rpe/eco.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/eco_$$step.log; exit 1; }; \
+	done
+	cat $(BUILD)/eco.rpt
+
+# filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
+# for each mode and corner
+final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
 $(BUILD)/final.hash: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc &: $(BUILD)/final.hash
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
-	cat $(BUILD)/final.rpt
+
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/final_$(mode)_$(corner).rpt))
+
+$(FINAL_TIMING): $(BUILD)/final_%.rpt: $(BUILD)/final.odb $(BUILD)/final.spef flow/rpe/rpe_func.sdc flow/rpe/rpe_shift.sdc
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) -log $(BUILD)/final_$*.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final_$*.log; exit 1; }
+
+$(BUILD)/final.rpt: $(FINAL_TIMING)
+	cat $^ > $@
+	cat $@
 
 # GDS from the final DEF, with the kit's cells
 PYTHON_EXE ?= python3
