@@ -100,6 +100,24 @@ last commit before them.
      - none
      - 0 router markers, DRC clean beyond the stock markers
      - 10,687 um2 cells, 58.94%
+   * - changed RTL after freeze, CI flow
+     - ``10977cd``
+     - placement, early sign-off
+     - +0.2
+     - 0.0
+     - not read
+     - not routed
+     - not routed
+     - 13,523 um2 with macros, 56% (56.39% at the floorplan)
+   * - ECO trial on the frozen routed layout
+     - ``cd11566``
+     - ECO repair, detailed route stopped
+     - -30.7 before routing (-35.2 before the ECO)
+     - not read
+     - +10.0 before routing (-12.6 before the ECO)
+     - none
+     - 93 router markers when stopped
+     - 791 cells added, 17 resized, 9 Vt swaps
 
 Records:
 
@@ -108,3 +126,4 @@ Records:
 * Placement, the early IR estimate and the clock tree trial (placement.rst).
 * The first routed layout and its whole sign-off run (first_full_pass.rst).
 * The routed layout of the frozen RTL and its whole sign-off run (frozen_full_pass.rst).
+* The ECO stage on the routed layout and the final timing (eco_stage.rst).
