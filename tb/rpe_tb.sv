@@ -1723,6 +1723,21 @@ module rpe_tb;
       wait_drained();
     end
     spill_gap_percent = 0;
+
+    // a launch waiting on every slot of one ring, AW slow
+    // The timing above leaves some slots untried. Here a launch of one page is taken before any of
+    // its records, and that page then fills, closes and waits 40 cycles for AWREADY, once in each
+    // slot of queue 2's ring. Its read must still wait for the AW and the B response.
+    memory.aw_wait = 40;
+    set_ring(2, ring_base(2, 5), 64);
+    set_record_size(2, 8);
+    for (int slot = 0; slot < 64; slot++) begin
+      launch(2, PAGE_DWORDS / 8);
+      while (launch_jobs.size() > 0 || launch_valid) @(posedge clk);
+      wait_cycles(20);
+      void'(spill(2, PAGE_DWORDS / 8));
+      wait_drained();
+    end
     memory.aw_wait = 0;
     check_counters();
   endtask
