@@ -1557,32 +1557,38 @@ module rpe_tb;
     wait_drained();
 
     // one 63-dword record per launch
+    // A launch that finds its records in the open page forces that page closed at once, so the fill
+    // never waits for its write. The close is decided per queue, so every queue runs the case.
     memory.r_latency_min = 1;
     memory.r_latency_max = 1;
-    set_record_size(1, 63);
-    pages_before = model.queue[1].pages.size();
-    void'(spill(1, 40));
-    wait_spill_idle();
-    wait_cycles(300);
-    reads_before = r_total;
-    fill_before = fill_total;
-    waits_before = memory_wait_cycles;
-    for (int i = 0; i < 40; i++) launch(1, 1);
-    while (fill_total == fill_before) @(posedge clk);
-    fill_start = last_fill_cycle;
-    wait_drained();
-    begin
-      longint lines = 0;
-      longint beats = fill_total - fill_before;
-      longint cycles = last_fill_cycle - fill_start + 1;
-      longint waits = memory_wait_cycles - waits_before;
-      for (int i = pages_before; i < model.queue[1].pages.size(); i++) lines += model.queue[1].pages[i].lines;
-      $display("63-dword records, one per launch: %0d R beats for %0d lines, %0d fill beats in %0d cycles, %s per cycle, memory waits %0d cycles",
-               r_total - reads_before, lines, beats, cycles, rate(beats, cycles), waits);
-      if (r_total - reads_before != lines)
-        fail($sformatf("63-dword launches read %0d R beats for %0d distinct lines", r_total - reads_before, lines));
-      if (beats < cycles && waits == 0)
-        fail($sformatf("fill port lost %0d cycles over 63-dword launches with R at full rate", cycles - beats));
+    for (int q = 0; q < 4; q++) begin
+      int size_before = model.queue[q].record_size;
+      set_record_size(q, 63);
+      pages_before = model.queue[q].pages.size();
+      void'(spill(q, 40));
+      wait_spill_idle();
+      wait_cycles(300);
+      reads_before = r_total;
+      fill_before = fill_total;
+      waits_before = memory_wait_cycles;
+      for (int i = 0; i < 40; i++) launch(q, 1);
+      while (fill_total == fill_before) @(posedge clk);
+      fill_start = last_fill_cycle;
+      wait_drained();
+      begin
+        longint lines = 0;
+        longint beats = fill_total - fill_before;
+        longint cycles = last_fill_cycle - fill_start + 1;
+        longint waits = memory_wait_cycles - waits_before;
+        for (int i = pages_before; i < model.queue[q].pages.size(); i++) lines += model.queue[q].pages[i].lines;
+        $display("queue %0d, 63-dword records, one per launch: %0d R beats for %0d lines, %0d fill beats in %0d cycles, %s per cycle, memory waits %0d cycles",
+                 q, r_total - reads_before, lines, beats, cycles, rate(beats, cycles), waits);
+        if (r_total - reads_before != lines)
+          fail($sformatf("queue %0d: 63-dword launches read %0d R beats for %0d distinct lines", q, r_total - reads_before, lines));
+        if (beats < cycles && waits == 0)
+          fail($sformatf("queue %0d: fill port lost %0d cycles over 63-dword launches with R at full rate", q, cycles - beats));
+      end
+      set_record_size(q, size_before);
     end
 
     // head launch short of records ahead of five resident pages
