@@ -5,10 +5,10 @@ Mutant survivors
 Sign-off's mutant run on the RTL after the fill timing fixes caught 26 of
 the 30 mutants drawn over all modules and 17 of the 20 drawn in control
 logic, against bars of 26 and 14. Both bars passed, but seven mutants
-survived. Two of them showed a gap in the bench and are now caught by new
-cases in the hazard and latency runs. The other five change nothing that
-Pitohui-RPE interface lets a testbench check, and the reasons are given
-below. The RTL was not changed.
+survived. One of them, 106, showed a gap in the bench and is now caught by
+the latency run. The other six change nothing that Pitohui-RPE interface
+lets a testbench check, and the reasons are given below. The RTL was not
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +21,10 @@ below. The RTL was not changed.
      - Now
    * - 19
      - all
-     - ``rpe_desc_mgr.sv:142``, ``DESC_CLOSED`` written as
-       ``DESC_WRITING``, for descriptor 181 (queue 2, slot 53) only
-     - AR of that page before its AW
-     - caught, hazard
+     - ``rpe_desc_mgr.sv:142``, descriptor 181 (queue 2, slot 53) goes
+       FREE instead of CLOSED when its page closes
+     - none
+     - argued
    * - 21
      - all
      - ``rpe_apb_regs.sv:264``, ``response_retry`` loaded in every cycle
@@ -63,22 +63,14 @@ below. The RTL was not changed.
 
 Sign-off mutates the RTL as Yosys reads it, after the loops are unrolled, so
 mutants 19, 100 and 106 each touch one descriptor or one queue. Their sites
-were read from the mutated netlist (the select bit of 19 feeds the close
-term of descriptor 181, that of 106 the ``page_first_record`` of queue 2).
-Applied to every descriptor or every queue, 19 and 106 were already caught
-by the old bench, in the hazard and latency runs.
+were read from the mutated netlist. The select bit of 106 feeds the
+``page_first_record`` of queue 2. That of 19 feeds the enable of the FREE
+assignment to descriptor 181 in the cycle of its close, which comes last and
+wins, so the page goes FREE although Yosys names the change after the
+``DESC_CLOSED`` line.
 
-Caught by new cases
-===================
-
-**Mutant 19.** A page of descriptor 181 that closes is marked WRITING.
-The walk takes a WRITING cursor page as ready, so a launch that waits on
-queue 2's slot 53 reads the page as soon as it closes, before its AW is
-taken. The hazard run's phase of 66 pages per queue with AWREADY 12 cycles
-late is meant to close a page under a waiting launch in every slot, but
-with seed 1 slot 53 of queue 2 was not one of the slots where this
-happened. The run now also walks every slot of queue 2's 64-page ring with a
-launch of one page sent ahead of its records and AWREADY 40 cycles late.
+Caught by a new case
+====================
 
 **Mutant 106.** Queue 2's first-record count follows the received count,
 so a launch is seen to ask for records in the open page only in the cycle
@@ -102,7 +94,10 @@ seed 1 on the RTL and on a copy of ``rtl/`` with the one change applied.
    * - unchanged
      - 11 of 11 pass
      - none
-   * - mutant 19
+   * - mutant 19, FREE
+     - 11 of 11 pass
+     - none
+   * - mutant 19, WRITING
      - hazard fails
      - ``ERROR cycle 32176: AR to queue 2 slot 53, which holds no page``
    * - mutant 106
@@ -113,8 +108,64 @@ seed 1 on the RTL and on a copy of ``rtl/`` with the one change applied.
 With every queue, the latency run reports 320 fill beats in 320 cycles and
 315 R beats for 315 lines for each queue on the unchanged RTL.
 
+Mutant 19 was first read from its description as CLOSED written as
+WRITING. In that form the walk takes the closed page as ready and reads it
+before its AW. The hazard run's phase of 66 pages per queue with AWREADY
+12 cycles late is meant to close a page under a waiting launch in every
+slot, but with seed 1 slot 53 of queue 2 was not one of them. The run now
+also walks every slot of queue 2's 64-page ring with a launch of one page
+sent ahead of its records and AWREADY 40 cycles late, which catches the
+WRITING form (last row but one). The case stays in the bench. The form that
+sign-off draws passes it, as the argument below expects.
+
+Sign-off after the changes
+==========================
+
+Sign-off (``--only lock,design,bench,coverage,mutants -j
+4``) drew the same 30 and 20 mutants. Mutant 103, which hung the switch run
+before, now fails it, and both count as caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 26 of 30
+     - 26 of 30 (86.7%)
+   * - mutants caught, control logic
+     - 17 of 20
+     - 18 of 20 (90.0%)
+   * - survivors
+     - 19, 21, 26, 29, 95, 100, 106
+     - 19, 21, 26, 29, 95, 100
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - ``rtl_simulation_s``
+     - 22.9 (rpe testbench, Running)
+     - 31.1 (four at once, loaded machine)
+   * - line and branch coverage
+     - 99.88% and 99.36% (Testbench throughput and the fill latency)
+     - 99.74% and 99.48%
+   * - ``bench_fill_latency_cycles``
+     - 6
+     - 6
+
 Not visible at the ports
 ========================
+
+**Mutant 19.** Descriptor 181 goes FREE instead of CLOSED when its page
+closes and stays FREE until its AW makes it WRITING. CLOSED and FREE differ
+only in the free map: the walk treats neither as ready and the forced close
+looks only for OPEN. The free map is read only for the slot in which the
+queue's next page will open. For that to be slot 53 while the page in slot
+53 is still closed, the ring (at least 54 slots) would need at least 53
+more pages of queue 2 to open before that page's AW. Pages are written in the order they
+close, and the writeback list holds 8 closed pages, so at most about nine
+more can open first.
 
 **Mutant 21.** ``response_retry`` is read only in ``shadow_load``, in the
 cycle after a response arrives. The mutant holds the value that
@@ -163,9 +214,8 @@ Pitohui-RPE interface, Page reads, lets it be low in any cycle.
 **Mutant 95.** Output entry 2 keeps its fields through a core reset until
 it is next loaded. It reaches the port only while ``fill_valid`` is low,
 after the first two beats since the reset have left and before a third is
-staged. ``fill_queue``,
-``fill_tag``, ``fill_last``, ``fill_error`` and ``fill_dwords`` then show a
-beat from before the reset instead of zeros. Pitohui-RPE interface defines
+staged. ``fill_queue``, ``fill_tag``, ``fill_last``, ``fill_error`` and
+``fill_dwords`` then show a beat from before the reset instead of zeros. Pitohui-RPE interface defines
 these fields only with ``fill_valid`` high, and ``fill_data``, whose flops
 have no reset, shows data from before the reset in the same cycles on the
 unchanged RTL. A check for zeros there would hold the engine to its current
@@ -179,5 +229,7 @@ Not checked
 ===========
 
 Mutants 21, 95 and 100 were not run by hand, and their arguments rest on
-the RTL alone. No formal proof was run for any of the five. Sign-off's own
-proof left them undecided after its limit of about a minute.
+the RTL alone. Mutant 19 in sign-off's form passed all eleven tests at seed
+1, which supports its argument but does not prove it. No formal proof was
+run for any of the six. Sign-off's own proof left them undecided after its
+limit of about a minute.
