@@ -225,7 +225,8 @@ misses::
      - 99.74% and 99.48%
    * - mutants, all and control
      - 25 of 30 and 18 of 20
-     - 26 of 30 and 17 of 20
+     - 26 of 30 and 17 of 20 (18 of 20 with the bench of ``85c5e4d``,
+       mutants.rst)
    * - bench simulation, all runs
      - 16.0 s
      - 31.9 s
