@@ -15,6 +15,192 @@ set_dont_use $dont_use_cells
 # which the tree is routed on.
 set_wire_rc -clock -layer M5
 
+# Port buffers at their pins. Global placement drew some toward their loads,
+# up to 76 um away (axi_wready), and the port net then carried that wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_step [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    set width [[$buffer getMaster] getWidth]
+    set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y - $row_step / 2, [$core yMin]), [$core yMax] - $row_step)}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $bterm $buffer
+}
+
+# Output registers beside their port buffers. The scan flop has only QN, and
+# the inverter after it drove the wire to the pin, so it moves to D: the
+# register then holds the inverse of its RTL value, and QN, which is the RTL
+# value, drives the port buffer. The scan path (SI to QN) is unchanged.
+set index 0
+foreach {bterm buffer} $port_buffers {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set chain {}
+    set nets [list $net]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [llength [$net getITerms]] == 2
+           && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
+        set driver [$net getFirstOutput]
+    }
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    set inverter [$driver getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} continue
+    set stored [[$inverter findITerm A] getNet]
+    set source [$stored getFirstOutput]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] getName] ne $scan_cell} continue
+    set register [$source getInst]
+    set functional 0
+    foreach load [$stored getITerms] {
+        if {$load ne $source && [$load getInst] ne $inverter && [[$load getMTerm] getName] ne "SI"} {
+            set functional 1
+        }
+    }
+    if {$functional} continue
+
+    set data_input [$register findITerm D]
+    set data [$data_input getNet]
+    set inverse [odb::dbNet_create $block inverse_data_$index]
+    foreach pin {A Y} {
+        [$inverter findITerm $pin] disconnect
+    }
+    $data_input disconnect
+    [$inverter findITerm A] connect $data
+    [$inverter findITerm Y] connect $inverse
+    $data_input connect $inverse
+    $input disconnect
+    $input connect $stored
+    foreach cell $chain {
+        odb::dbInst_destroy $cell
+    }
+    foreach dead $nets {
+        odb::dbNet_destroy $dead
+    }
+
+    # inward from the buffer: register, then inverter
+    lassign [$buffer getLocation] x y
+    set register_width [[$register getMaster] getWidth]
+    set inverter_width [[$inverter getMaster] getWidth]
+    if {$x - [$core xMin] < [$core xMax] - $x} {
+        set register_x [expr {$x + [[$buffer getMaster] getWidth]}]
+        set inverter_x [expr {$register_x + $register_width}]
+    } else {
+        set register_x [expr {$x - $register_width}]
+        set inverter_x [expr {$register_x - $inverter_width}]
+    }
+    if {[$core yMax] - $y < min($x - [$core xMin], [$core xMax] - $x)} {
+        set register_x $x
+        set inverter_x [expr {$x + $register_width}]
+        set y [expr {$y - $row_step}]
+    }
+    $register setLocation $register_x $y
+    $inverter setLocation $inverter_x $y
+    incr index
+}
+puts "output registers moved to their port buffers: $index"
+
+# Port-path clock gates whose registers spread over the block, such as the
+# spill packer's head and spare lines along the west edge, get a clone for
+# each cluster of registers. The gated tree then spans one cluster, which
+# it can build without the long branches that left those registers 100 ps
+# behind the ungated ones.
+proc split_cluster {points span} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span || [llength $points] < 2} {
+        return [list $points]
+    }
+    set axis [expr {$width > $height ? 0 : 1}]
+    set values [expr {$axis ? $ys : $xs}]
+    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    set low {}
+    set high {}
+    foreach point $points {
+        if {[lindex $point $axis] <= $middle} {
+            lappend low $point
+        } else {
+            lappend high $point
+        }
+    }
+    return [concat [split_cluster $low $span] [split_cluster $high $span]]
+}
+
+set port_register_names {}
+dict for {interface entry} [port_registers] {
+    foreach cell [lindex $entry 1] {
+        dict set port_register_names [[sta::sta_to_db_inst $cell] getName] 1
+    }
+}
+set span [expr {round(40.0 * $dbu)}]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set points {}
+    set on_port_path 0
+    foreach sink [$gated getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lassign [[$sink getInst] getLocation] x y
+        lappend points [list $x $y $sink]
+        if {[dict exists $port_register_names [[$sink getInst] getName]]} {
+            set on_port_path 1
+        }
+    }
+    if {!$on_port_path} continue
+    set clusters [split_cluster $points $span]
+    if {[llength $clusters] < 2} continue
+    set part 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr part
+        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_cluster_$part]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block [$gated getName]_cluster_$part]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        set x_sum 0
+        set y_sum 0
+        foreach point $cluster {
+            lassign $point x y sink
+            $sink disconnect
+            $sink connect $clone_net
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set x [expr {$x_sum / [llength $cluster]}]
+        set y [expr {$y_sum / [llength $cluster]}]
+        $clone setLocation [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}] \
+            [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+        $clone setPlacementStatus PLACED
+    }
+    # the gate itself serves the first cluster, from its middle
+    set first [lindex $clusters 0]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $first {lindex $point 0}]] / [llength $first]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $first {lindex $point 1}]] / [llength $first]}]
+    $gate setLocation [expr {[$core xMin] + ($x - [$core xMin]) / $site_step * $site_step}] \
+        [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+    puts "[$gate getName]: [llength $points] registers in [llength $clusters] clusters"
+}
+detailed_placement
+
 # Sign-off holds clock pins to 60 ps at the typical corner. Building to that
 # at the slow corner leaves the typical slew well inside it.
 set clock_slew_limit 60
@@ -170,3 +356,4 @@ report_stage cts
 report_design_area
 
 save_stage cts
+report_corners cts placement
