@@ -128,19 +128,9 @@ proc split_cluster {points span} {
     if {max($width, $height) <= $span || [llength $points] < 2} {
         return [list $points]
     }
-    set axis [expr {$width > $height ? 0 : 1}]
-    set values [expr {$axis ? $ys : $xs}]
-    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-    set low {}
-    set high {}
-    foreach point $points {
-        if {[lindex $point $axis] <= $middle} {
-            lappend low $point
-        } else {
-            lappend high $point
-        }
-    }
-    return [concat [split_cluster $low $span] [split_cluster $high $span]]
+    set sorted [lsort -integer -index [expr {$width > $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 $half-1] $span] [split_cluster [lrange $sorted $half end] $span]]
 }
 
 set port_register_names {}
