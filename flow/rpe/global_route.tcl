@@ -5,14 +5,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/timing.tcl
 
-open_corner_stage cts
-set_parasitic_model
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_checked_sdc flow/rpe/rpe_func.sdc
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_dont_use $dont_use_cells
+open_corner_session cts SS placement
 
 # The detailed router's misses sit on M2 and M3 (eolKeepOut, spacing and
 # shorts at the cell pins) while M7 carries almost nothing, so the lower
@@ -25,30 +18,213 @@ set_global_routing_layer_adjustment M5-$max_signal_layer 0.1
 
 # global route, which stops on any overflow
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
-
-# repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns $repair_tns_percent -max_utilization 70
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 30
 
+# A clock buffer at the middle of some sinks of a net, driving them from a net of its own
+proc buffer_sinks {net sinks master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered [odb::dbNet_create $block $name]
+    $buffered setSigType CLOCK
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $buffered
+        lassign [[$sink getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Clock pins over 60 ps of slew at SS get a buffer beside them. The tree was
+# built on placement estimates, and the global routes gave the two line
+# gates of the fill unpacker 94 ps at 40 um from their leaf buffer. The
+# buffers go in by odb, since insert_buffer stops with a floating point
+# exception on these nets.
+set clock_slew_limit 60
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+set clock_pins [concat [all_registers -clock_pins] \
+    [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]]
+set slow {}
+foreach pin $clock_pins {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow [[$iterm getNet] getName] $iterm
+    }
+}
 global_route -start_incremental
+set index 0
+dict for {name sinks} $slow {
+    buffer_sinks [[ord::get_db_block] findNet $name] $sinks $clock_master clock_slew_$index
+    incr index
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_repair_congestion.rpt
-
-# Legalizing the repairs and rerouting them moved hold by up to 20 ps, so hold
-# is repaired once more on the new routes.
+global_route -end_incremental -congestion_report_file $build_dir/grt_delay_congestion.rpt
 estimate_parasitics -global_routing
+puts "clock nets with pins over $clock_slew_limit ps: $index"
+
+# Most late port registers sit below a delay buffer that the tree builder put
+# above a gate clone (delaybuf_9 above the writeback's data gate clones 4 and
+# 5, 415 ps against a mean of 385 ps at SS). A branch right below such a
+# buffer is hung from the buffer's input when its port registers lie later
+# than the mean by more than half the buffer's delay, and none of them then
+# falls early.
+proc branch_registers {net latencies} {
+    set found {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            if {[string match ICG* $master] && [[$sink getMTerm] getName] ne "CLK"} continue
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                set found [concat $found [branch_registers [$output getNet] $latencies]]
+            }
+        } elseif {[dict exists $latencies [$inst getName]]} {
+            lappend found [dict get $latencies [$inst getName]]
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set early_limit 12.0
+set latencies {}
+dict for {interface entry} [port_registers] {
+    lassign $entry clock registers
+    if {$clock ne "clk"} continue
+    foreach cell $registers {
+        dict set latencies [[sta::sta_to_db_inst $cell] getName] [register_latency $cell]
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set moves {}
+foreach delay_buffer [$block getInsts] {
+    if {![string match delaybuf_* [$delay_buffer getName]]} continue
+    set input [$delay_buffer findITerm A]
+    set output [$delay_buffer findITerm Y]
+    set name [$delay_buffer getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set branch [$sink getInst]
+        set branch_output [$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "GCLK" : "Y"}]]
+        if {$branch_output eq "NULL" || [$branch_output getNet] eq "NULL"} continue
+        set values [branch_registers [$branch_output getNet] $latencies]
+        if {![llength $values]} continue
+        if {[tcl::mathfunc::min {*}$values] - $delay > $mean - $early_limit
+            && [tcl::mathfunc::min {*}$values] > $mean + $delay / 2} {
+            lappend moves $sink [$input getNet]
+        }
+    }
+}
+puts [format "late branches moved above their delay buffer: %d, port register mean %.1f ps" [expr {[llength $moves] / 2}] $mean]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 30
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_repair_congestion.rpt
-check_placement -verbose -report_file_name $build_dir/grt_check.rpt
-
-# reports
+foreach {sink net} $moves {
+    $sink disconnect
+    $sink connect $net
+}
+global_route -end_incremental -congestion_report_file $build_dir/grt_delay_congestion.rpt
 estimate_parasitics -global_routing
-report_stage grt
-report_design_area
+
+# Leaves whose port registers are clocked well ahead of the port registers'
+# mean get a buffer between the leaf buffer and all its sinks. The tree
+# builder balanced them on placement estimates, and the global routes then
+# spread them over 60 ps at SS. It ignores set_clock_latency, so this goes
+# after it. Moving only the early registers to the new buffer would speed up
+# the rest of the leaf by up to 28 ps, so the whole leaf is delayed.
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+foreach round {1 2} {
+    set leaves {}
+    set latencies {}
+    dict for {interface entry} [port_registers] {
+        lassign $entry clock registers
+        if {$clock ne "clk"} continue
+        foreach cell $registers {
+            set latency [register_latency $cell]
+            set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $latency
+            lappend latencies $latency
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set early {}
+    dict for {net values} $leaves {
+        if {[tcl::mathop::+ {*}$values] / [llength $values] < $mean - $early_limit} {
+            lappend early $net
+        }
+    }
+    puts [format "port leaf delay, round %d: %d leaf nets ahead of the mean %.1f ps" $round [llength $early] $mean]
+    if {![llength $early]} break
+
+    global_route -start_incremental
+    set index 0
+    foreach name $early {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        set driver [$net getFirstOutput]
+        buffer_sinks $net [lsearch -all -inline -not -exact [$net getITerms] $driver] $delay_master port_delay_${round}_$index
+        incr index
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/grt_delay_congestion.rpt
+    estimate_parasitics -global_routing
+}
 
 save_stage grt
+
+# Repairs one corner a session, as sign-off times them, on global-route
+# parasitics. Slew is repaired with a 15% margin, since the global routes
+# read the worst pins 0.07 ns better than the extracted routes did. The global
+# routes read hold 13 to 14 ps worse than sign-off at FF and TT, so the 10 ps
+# hold margin leaves sign-off about 20 ps. A last setup pass at SS keeps the
+# hold buffers in place.
+set slew_margin 15
+set hold_margin 10
+run_session grt_setup_SS "
+    open_corner_session grt SS global_routing
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -repair_tns $repair_tns_percent -max_utilization 70
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/grt_repair_congestion.rpt
+    save_stage grt
+"
+foreach corner {FF TT} {
+    run_session grt_hold_$corner "
+        open_corner_session grt $corner global_routing
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 30
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build_dir/grt_repair_congestion.rpt
+        save_stage grt
+    "
+}
+run_session grt_recover_SS "
+    open_corner_session grt SS global_routing
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -repair_tns $repair_tns_percent -max_utilization 70 -skip_buffer_removal
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/grt_repair_congestion.rpt
+    check_placement -verbose -report_file_name $build_dir/grt_check.rpt
+    save_stage grt
+"
+
+# reports: both corners together for the paths, then each corner alone
+run_session grt_report {
+    open_corner_stage grt
+    set_parasitic_model
+    set ::clock_tree_built 1
+    read_checked_sdc flow/rpe/rpe_func.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    report_stage grt
+    report_design_area
+}
+report_corners grt global_routing
