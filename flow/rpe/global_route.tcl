@@ -43,30 +43,35 @@ proc buffer_sinks {net sinks master name} {
 
 # Clock pins over 60 ps of slew at SS get a buffer beside them. The tree was
 # built on placement estimates, and the global routes gave the two line
-# gates of the fill unpacker 94 ps at 40 um from their leaf buffer. The
-# buffers go in by odb, since insert_buffer stops with a floating point
-# exception on these nets.
+# gates of the fill unpacker 94 ps at 40 um from their leaf buffer. A moved
+# late branch can load a leaf again (88 ps on the same gates), so this runs
+# once more after the port registers are balanced. The buffers go in by odb,
+# since insert_buffer stops with a floating point exception on these nets.
+proc buffer_slow_clock_pins {limit master prefix} {
+    set clock_pins [concat [all_registers -clock_pins] \
+        [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]]
+    set slow {}
+    foreach pin $clock_pins {
+        if {[get_property $pin slew_max] > $limit} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend slow [[$iterm getNet] getName] $iterm
+        }
+    }
+    global_route -start_incremental
+    set index 0
+    dict for {name sinks} $slow {
+        buffer_sinks [[ord::get_db_block] findNet $name] $sinks $master ${prefix}_$index
+        incr index
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::build_dir/grt_delay_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "clock nets with pins over $limit ps: $index"
+}
+
 set clock_slew_limit 60
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
-set clock_pins [concat [all_registers -clock_pins] \
-    [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]]
-set slow {}
-foreach pin $clock_pins {
-    if {[get_property $pin slew_max] > $clock_slew_limit} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend slow [[$iterm getNet] getName] $iterm
-    }
-}
-global_route -start_incremental
-set index 0
-dict for {name sinks} $slow {
-    buffer_sinks [[ord::get_db_block] findNet $name] $sinks $clock_master clock_slew_$index
-    incr index
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_delay_congestion.rpt
-estimate_parasitics -global_routing
-puts "clock nets with pins over $clock_slew_limit ps: $index"
+buffer_slow_clock_pins $clock_slew_limit $clock_master clock_slew
 
 # Most late port registers sit below a delay buffer that the tree builder put
 # above a gate clone (delaybuf_9 above the writeback's data gate clones 4 and
@@ -176,14 +181,16 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
 }
 
+buffer_slow_clock_pins $clock_slew_limit $clock_master clock_slew_again
+
 save_stage grt
 
 # Repairs one corner a session, as sign-off times them, on global-route
-# parasitics. Slew is repaired with a 15% margin, since the global routes
-# read the worst pins 0.07 ns better than the extracted routes did. The global
-# routes read hold 13 to 14 ps worse than sign-off at FF and TT, so the 10 ps
-# hold margin leaves sign-off about 20 ps. A last setup pass at SS keeps the
-# hold buffers in place.
+# parasitics. Slew is repaired at SS with a 15% margin: repaired with both
+# corners loaded, the fill unpacker's rotate selects kept 0.39 ns, which
+# sign-off then read too. The global routes read hold 13 to 14 ps worse than
+# sign-off at FF and TT, so the 10 ps hold margin leaves sign-off about 20 ps.
+# A last setup pass at SS keeps the hold buffers in place.
 set slew_margin 15
 set hold_margin 10
 run_session grt_setup_SS "
@@ -216,7 +223,9 @@ run_session grt_recover_SS "
     save_stage grt
 "
 
-# reports: both corners together for the paths, then each corner alone
+# Reports: the paths with both corners loaded, then each corner alone. The
+# two-corner session picks another reference register for the port budgets,
+# and its setup at SS read from 2 to 55 ps worse on the same trees.
 run_session grt_report {
     open_corner_stage grt
     set_parasitic_model
