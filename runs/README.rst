@@ -118,6 +118,15 @@ last commit before them.
      - none
      - 93 router markers when stopped
      - 791 cells added, 17 resized, 9 Vt swaps
+   * - rebuilt clock tree on the frozen placement
+     - ``919c3d5``
+     - global route
+     - +0.5 (one corner a session)
+     - 0.0
+     - +8.9 (TT +16.2)
+     - none
+     - not routed
+     - 14,067 um2 with macros; port skew 19.1 ps at SS
 
 Records:
 
@@ -127,3 +136,5 @@ Records:
 * The first routed layout and its whole sign-off run (first_full_pass.rst).
 * The routed layout of the frozen RTL and its whole sign-off run (frozen_full_pass.rst).
 * The ECO stage on the routed layout and the final timing (eco_stage.rst).
+* The clock tree and timing closure at global route (clock_tree_closure.rst).
+* Better tests for the surviving mutants (mutants.rst).
