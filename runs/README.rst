@@ -127,6 +127,15 @@ last commit before them.
      - none
      - not routed
      - 14,067 um2 with macros; port skew 19.1 ps at SS
+   * - changed RTL, rebuilt clock tree
+     - RTL ``e4bc59a``, flow ``2dc6b06``
+     - global route
+     - -13.9 (one corner a session)
+     - -0.08
+     - +7.9 (TT +2.7)
+     - none
+     - not routed
+     - port skew 46.0 ps at SS
 
 Records:
 

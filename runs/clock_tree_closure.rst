@@ -227,3 +227,44 @@ The grt.rpt header and the path reports still come from a session with both
 corners loaded, which picks another reference register and read setup at SS
 from 2 to 55 ps worse than the session with SS alone on the same trees. The
 shift-mode hold repair also still runs with both corners.
+
+On the changed RTL
+==================
+
+The changed RTL (``e4bc59a``) went through the same stages, with the clock
+tree and global route of ``2dc6b06`` (before the slow clock pins got their
+buffers) on the placement that ``make ci`` built from a clean checkout of
+``10977cd``. ``make grt`` took 33 minutes at eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, one corner a session
+     - SS
+     - TT
+     - FF
+   * - setup worst (ps)
+     - -13.9 (13 endpoints, -81.8 ps in all)
+     - +102.0
+     - +129.0
+   * - hold worst (ps)
+     - +30.9
+     - +2.7
+     - +7.9
+   * - pins over slew
+     - 0
+     - 0
+     - 0
+   * - clk port register skew (ps, bar 45.5)
+     - 46.0 (4 over)
+     - 42.1
+     - 39.1
+
+The setup misses end at the W data registers (``u_writeback.axi_wdata[4]``
+first), whose D input now carries the ``axi_wready`` select that replaced
+the clock-gate enable, across 290 bits. The same registers are the late end
+of the port register skew (``axi_wdata[232]`` at 428.9 ps against a mean of
+382.9 ps at SS). The changed RTL has 2,057 port registers on ``clk`` instead
+of 2,783, and ``grt.rpt``'s two-corner clock summary reads a clock pin slew
+of 72.9 ps. Nothing here was routed or signed off.
+
