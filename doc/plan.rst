@@ -803,6 +803,20 @@ while a line and an AW credit are waiting, and ``axi_wready`` only chooses
 between the next line and the held one. The reset pins reach the enables
 only through the synchronizers' test-mode bypass, outside ``func``.
 
+Port registers of one clock must be clocked within 5% of the period (45.5
+ps) of each other at every corner, because the port budgets count from the
+clock's mean arrival at them. The tree builder balances a gated branch
+against the free ones only on placement estimates, and a gate whose
+registers span the block gets a deep tree, so the flow shapes the tree
+around the port registers. Port buffers are moved to their pins, and the
+output registers beside them, each storing the inverse of its RTL value so
+that its QN drives the port buffer with no inverter in between. A clock gate
+on a port path is cloned for each cluster of its registers. After global
+route, early port register leaves get a buffer in front of them and late
+branches are moved above the tree builder's delay buffers, judged on the
+global routes with one corner a session. The stage reports give the port
+registers' spread per interface at SS, TT and FF.
+
 There are eight scan chains, seven on ``clk`` and one on ``pclk``. No chain
 mixes clocks, and no chain ends on the first stage of a synchronizer. The
 chains are balanced by length and stitched in placement order. The flow swaps
