@@ -44,7 +44,7 @@ Open items, each with its figure and cause, are in signoff/pending. The sign-off
 - The ECO stage (`make eco`) repairs setup, hold and slew on the routed database, but its detailed route has not ended clean yet, so `make final` still starts from the routed database (runs/eco_stage.rst).
 - The hand-off views' Liberty models miss the clock-to-output arcs of ports whose buffer sits far from the pin by up to 47 ps at SS (`make views-check`, doc/handoff.rst).
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
-- `make ci` took 44 minutes on a clean checkout of `10977cd` on a loaded machine, against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes, and the early sign-off about 15.
+- `make ci` took 38 minutes on a clean checkout of `e4441e1` on a loaded machine, against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
 
 ## Building and testing
 
@@ -52,7 +52,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the IR estimate at placement. On a clean checkout `make ci` took 44 minutes at `10977cd`, most of it placement and the early constraint checks, against the 20 minutes aimed at.
+It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the IR estimate at placement. On a clean checkout `make ci` took 38 minutes at `e4441e1`, most of it placement and the early constraint checks, against the 20 minutes aimed at.
 
 Outside CI:
 
