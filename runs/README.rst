@@ -128,7 +128,7 @@ last commit before them.
      - not routed
      - 14,067 um2 with macros; port skew 19.1 ps at SS
    * - changed RTL, rebuilt clock tree
-     - RTL ``e4bc59a``, flow ``2dc6b06``
+     - RTL ``e4bc59a``, flow ``e7f832f``
      - global route
      - -13.9 (one corner a session)
      - -0.08

@@ -231,10 +231,13 @@ shift-mode hold repair also still runs with both corners.
 On the changed RTL
 ==================
 
-The changed RTL (``e4bc59a``) went through the same stages, with the clock
-tree and global route of ``2dc6b06`` (before the slow clock pins got their
-buffers) on the placement that ``make ci`` built from a clean checkout of
-``10977cd``. ``make grt`` took 33 minutes at eight threads.
+The changed RTL (``e4bc59a``) went through the same stages on the placement
+that ``make ci`` built from a clean checkout of ``10977cd``: first with the
+clock tree and global route of ``2dc6b06`` (33 minutes at eight threads),
+then with the global route of ``e7f832f``, which adds the buffers on slow
+clock pins (20 minutes, from the same clock tree). The two gave the same
+timing and port skew below, and the clock pin slew in ``grt.rpt``'s
+two-corner summary fell from 72.9 to 57.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +268,5 @@ first), whose D input now carries the ``axi_wready`` select that replaced
 the clock-gate enable, across 290 bits. The same registers are the late end
 of the port register skew (``axi_wdata[232]`` at 428.9 ps against a mean of
 382.9 ps at SS). The changed RTL has 2,057 port registers on ``clk`` instead
-of 2,783, and ``grt.rpt``'s two-corner clock summary reads a clock pin slew
-of 72.9 ps. Nothing here was routed or signed off.
+of 2,783. Nothing here was routed or signed off.
 

@@ -14,7 +14,7 @@ The block is **not signed off**. The RTL was frozen at `TRACKER_DEPTH` = 16 with
 
 Since then the RTL has changed in six places, for five causes that the seed sweep and that run found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, and port inputs that reached clock-gate enables. The changed RTL passes the bench, coverage and mutants in sign-off and a sweep of 770 runs, and has been synthesized and placed in the frozen outline with the early sign-off passing. It has been through the clock tree and global route (below), but not routed or signed off yet, so the layout, timing, IR and power figures in the table still come from the frozen RTL.
 
-The clock tree and the global-route stage were rebuilt for port register skew and tried on the frozen placement (runs/clock_tree_closure.rst, flow of `919c3d5`): port buffers and output registers at their pins, port-path clock gates cloned per cluster of registers, leaves balanced on global-route parasitics, and repairs with one corner a session. At global route that layout reads setup +0.5 ps at SS, hold +8.9 ps at FF and +16.2 ps at TT, no pin over slew, and port register skew of 19.1 ps at SS. On the frozen layout global route read the skew 20 ps lower than sign-off did, so these figures wait for a routed layout. The flow's final timing now runs one corner a session and gives sign-off's own figures on the frozen layout (runs/eco_stage.rst). The changed RTL with that tree (flow of `2dc6b06`) reads setup -13.9 ps at SS at global route, at the W data registers whose D input now carries the `axi_wready` select, hold +2.7 ps at TT and +7.9 ps at FF, no pin over slew, and port register skew of 46.0 ps at SS, 0.5 ps over the bar.
+The clock tree and the global-route stage were rebuilt for port register skew and tried on the frozen placement (runs/clock_tree_closure.rst, flow of `919c3d5`): port buffers and output registers at their pins, port-path clock gates cloned per cluster of registers, leaves balanced on global-route parasitics, and repairs with one corner a session. At global route that layout reads setup +0.5 ps at SS, hold +8.9 ps at FF and +16.2 ps at TT, no pin over slew, and port register skew of 19.1 ps at SS. On the frozen layout global route read the skew 20 ps lower than sign-off did, so these figures wait for a routed layout. The flow's final timing now runs one corner a session and gives sign-off's own figures on the frozen layout (runs/eco_stage.rst). The changed RTL with that tree (flow of `e7f832f`) reads setup -13.9 ps at SS at global route, at the W data registers whose D input now carries the `axi_wready` select, hold +2.7 ps at TT and +7.9 ps at FF, no pin over slew, and port register skew of 46.0 ps at SS, 0.5 ps over the bar.
 
 Figures: bench, coverage and mutants of the changed RTL from `signoff run --only lock,design,bench,coverage,mutants` on the bench of `85c5e4d` (RTL of `e4bc59a`, unchanged since); synthesis and placement of the changed RTL from `make ci` on a clean checkout of `10977cd`; layout, sign-off and own-check figures from the routed layout of the frozen RTL (flow of `33a784d`) and its whole sign-off run with `make signoff` at `ce7343c` (runs/signoff.csv).
 
