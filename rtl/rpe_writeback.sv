@@ -374,9 +374,17 @@ module rpe_writeback
     .gated_clk  (data_clock)
   );
 
+  // The head entry is a kept net, so synthesis cannot fold the WREADY load decision into the
+  // entry select, which fanned WREADY out to every select leg of every data bit.
+  (* keep *) logic [LINE_BITS-1:0]       head_data;
+  (* keep *) logic [DWORDS_PER_LINE-1:0] head_mask;
+
+  assign head_data = buffer_data[buffer_read_pointer];
+  assign head_mask = buffer_mask[buffer_read_pointer];
+
   always_ff @(posedge data_clock) begin
     if (write_load) begin
-      axi_wdata <= buffer_data[buffer_read_pointer];
+      axi_wdata <= head_data;
     end
   end
 
@@ -386,7 +394,7 @@ module rpe_writeback
       axi_wlast <= 1'b0;
     end else if (write_load) begin
       for (int j = 0; j < DWORDS_PER_LINE; j++) begin
-        axi_wstrb[4*j +: 4] <= {4{buffer_mask[buffer_read_pointer][j]}};
+        axi_wstrb[4*j +: 4] <= {4{head_mask[j]}};
       end
       axi_wlast <= head_last;
     end
