@@ -624,6 +624,13 @@ cycles that the seed sweep found and a setup miss in the routed layout.
        setup -30.6 ps at SS with the gate clocked 193 ps early, and
        ``axi_rvalid`` reached fill staging's intake gate the same way
 
+With the gate enable gone, ``axi_wready`` selects the W data registers' D
+inputs, and synthesis folded that select into the read-ahead buffer's entry
+select, so the port reached every leg of the four-way select on 290 bits
+(setup -13.9 ps at SS at global route). The buffer's head entry is now a kept
+net, so the entry is selected from registers alone and the port reaches each
+W data bit through two levels of gates. The function is unchanged.
+
 Three fill-side changes followed, each for a case that the latency run, the
 seed sweep or a trial of queue switches showed.
 
