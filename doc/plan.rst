@@ -628,8 +628,9 @@ With the gate enable gone, ``axi_wready`` selects the W data registers' D
 inputs, and synthesis folded that select into the read-ahead buffer's entry
 select, so the port reached every leg of the four-way select on 290 bits
 (setup -13.9 ps at SS at global route). The buffer's head entry is now a kept
-net, so the entry is selected from registers alone and the port reaches each
-W data bit through two levels of gates. The function is unchanged.
+net, so the entry is selected from registers alone. The port now passes the
+two gates of the load decision and then, after its buffer tree, one or two
+gates in each bit. The function is unchanged.
 
 Three fill-side changes followed, each for a case that the latency run, the
 seed sweep or a trial of queue switches showed.
