@@ -62,6 +62,19 @@ filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $build_dir/final_check.rpt
 
+# A module's nets and instances share one name space in Verilog, and global
+# route named its port leaf delay nets after their buffers, so such nets are
+# renamed before the netlist is written.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # views
 save_stage final
 write_def $build_dir/final.def
