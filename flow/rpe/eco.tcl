@@ -146,6 +146,68 @@ if {$step eq "repair"} {
             dict set touched $name 1
         }
     }
+    # A net that keeps its wires stands as an obstruction when the changed
+    # nets are routed, so one whose M1 or M2 shapes cross a new or moved cell
+    # would leave the router shorts it cannot remove (513 of 808 such cells
+    # lay under 594 nets in the first trial). Those nets are rerouted too.
+    set bin [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+    set cell_boxes [dict create]
+    foreach inst $moving {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict lappend cell_boxes "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set segment [odb::dbWirePathShape]
+    set covering 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set hit 0
+        $paths begin $wire
+        while {!$hit && [$paths getNextPath $path]} {
+            while {!$hit && [$paths getNextShape $segment]} {
+                set shape [$segment cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layer [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set layer [[$shape getTechLayer] getRoutingLevel]
+                }
+                if {$layer > 2} continue
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                for {set x [expr {$x1 / $bin}]} {!$hit && $x <= $x2 / $bin} {incr x} {
+                    for {set y [expr {$y1 / $bin}]} {!$hit && $y <= $y2 / $bin} {incr y} {
+                        if {![dict exists $cell_boxes "$x $y"]} continue
+                        foreach box [dict get $cell_boxes "$x $y"] {
+                            lassign $box bx1 by1 bx2 by2
+                            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set touched [$net getName] 1
+            incr covering
+        }
+    }
+    puts "nets over new or moved cells: $covering"
+
     foreach name [dict keys $touched] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
@@ -264,7 +326,7 @@ if {$step eq "repair"} {
     puts $report "before: $before"
     puts $report "repaired, on the old parasitics: $repaired"
     puts $report "cells inserted $inserted, resized $resized, Vt swapped $swapped, legalized [llength $moving]"
-    puts $report "nets to reroute [dict size $touched]"
+    puts $report "nets to reroute [dict size $touched], $covering of them for their shapes over new or moved cells"
     puts $report "pin access copied for [expr {[dict size $lost] - $orphans}] cells ($stand_ins as another Vt), $orphans left to the router"
     close $report
     save_stage eco_repaired
