@@ -76,11 +76,6 @@ names = ["axi_arlen[6]", "axi_arlen[7]"]
 reason = "a read burst stays inside one page of 32 lines, so the top bits of ARLEN are always zero"
 
 [[allow]]
-what = "constant_output"
-names = ["axi_awid[4]", "axi_awid[5]"]
-reason = "AWID is the tracker entry, and a tracker of 16 entries uses IDs 0 to 15"
-
-[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are whole words, so the byte address bits 1:0 are ignored"
