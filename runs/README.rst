@@ -136,6 +136,15 @@ last commit before them.
      - none
      - not routed
      - port skew 46.0 ps at SS
+   * - release 1.0, whole sign-off
+     - flow ``37178a1``, final stage and sign-off ``dda964c``
+     - GDS, sign-off (SIGNOFF OPEN)
+     - -47.0 (sign-off -47.0)
+     - -0.90
+     - +1.3 (TT +9.4)
+     - none
+     - 0 router markers, DRC clean beyond the stock markers
+     - 11,332 um2 cells, 61.63% with macros; port skew 57.6 ps at SS
 
 Records:
 
@@ -147,3 +156,4 @@ Records:
 * The ECO stage on the routed layout and the final timing (eco_stage.rst).
 * The clock tree and timing closure at global route (clock_tree_closure.rst).
 * Better tests for the surviving mutants (mutants.rst).
+* The release run of the changed RTL and its whole sign-off (release_run.rst).
