@@ -8,11 +8,11 @@ build/views (build/views/NAME for ``FINAL=build/NAME``), and ``make
 views-check`` compares each one with the design it came from. A view is
 handed off only with its check passing on the same database.
 
-The views below were built from the frozen design's routed run (flow of
-``33a784d``, sign-off with ``make signoff`` at ``ce7343c``). Sign-off's
-figures for that run are in runs/signoff.csv and in Frozen RTL: routed
-layout and whole sign-off. The block is not signed off, and the timing and
-clock misses listed there travel with these views.
+The views below were built from the release 1.0 run (flow of ``37178a1``,
+final stage and sign-off at ``dda964c``). Sign-off's figures for that run
+are in runs/signoff.csv and in Release run: the changed RTL, routed and
+signed off. The block is not signed off, and the timing and clock misses
+listed there travel with these views.
 
 Views
 =====
@@ -196,10 +196,10 @@ views-check-selftest`` hands each check one bad input that it must refuse.
 Results
 =======
 
-``make views``, ``make views-check`` and ``make views-check-selftest`` ran on
-the frozen design's final database. The views took 10 minutes at three threads. Every check passes except the
-timing model's clock-to-output arcs, and every self-test refused its bad
-input.
+``make views`` and ``make views-check`` ran on the release run's final
+database. The views took 15 minutes at three threads beside other runs, and
+the checks 7.5 minutes. Every check passes except the timing model's
+clock-to-output arcs, and ``make views-check-selftest`` saw every check refuse its bad input.
 
 .. list-table::
    :header-rows: 1
@@ -210,23 +210,22 @@ input.
      - Figures
    * - layout
      - pass
-     - same bytes as the final GDS, SHA-256 ``c50ad473221c...`` as sign-off
+     - same bytes as the final GDS, SHA-256 ``24d16ccae593...`` as sign-off
        recorded, DRC and LVS passed
    * - abstract
      - pass
      - 1,393 signal pins with 1,393 shapes equal to the layout's; VDD 12 and
-       VSS 14 shapes, each under one of its rail's 6 bumps; M1 to M7
+       VSS 14 shapes, each on its rail's M9 straps or pads; M1 to M7
        obstructed over the core
    * - timing model, SS
      - **FAIL**
-     - 48 setup arcs within 0.01 ps; 31 of 50 clock-to-output arcs on 17
-       ports beyond 2 ps, worst 47.3 ps (``axi_wvalid``), then 31.5 ps
-       (``fill_valid``), 26.5 ps (``axi_awid[0]``) and 23.8 ps
-       (``launch_ready``), the rest 2 to 12 ps
+     - 48 setup arcs within 0.01 ps; 11 of 50 clock-to-output arcs on 7
+       ports beyond 2 ps, worst 4.65 ps (``axi_wdata[0]``), then 3.99 ps
+       (``axi_awaddr[47]``)
    * - timing model, FF
      - **FAIL**
-     - 48 setup arcs within 0.01 ps; 18 of 50 clock-to-output arcs on 9
-       ports beyond 2 ps, worst 26.6 ps (``axi_wvalid``)
+     - 48 setup arcs within 0.01 ps; 4 of 50 clock-to-output arcs on 2 ports
+       beyond 2 ps, worst 2.58 ps (``axi_wdata[0]``)
    * - netlist
      - pass
      - same bytes as sign-off's netlist of the same database, equivalence
@@ -236,7 +235,7 @@ input.
      - both corners equal to sign-off's apart from the date line
    * - constraints
      - pass
-     - functional mode 5,420 slacks of 1,391 ports at each corner, shift
+     - functional mode 5,428 slacks of 1,391 ports at each corner, shift
        mode 76, largest difference 0.01 ps
    * - bump map
      - pass
@@ -244,15 +243,17 @@ input.
        sign-off's feed points under their rail's pads
    * - IR drop
      - pass
-     - as sign-off's ir check (Pitohui-RPE integration notes, section
-       Figures)
+     - VDD 11.18 mV at 1.0 x and 13.97 mV at 1.25 x, VSS 9.96 and 12.45 mV,
+       as sign-off's run
 
-The model's clock-to-output miss stays in as a failing check. Its cause is
-the way ``write_timing_model`` builds the tables (section Timing model). The
-ports with the largest differences are those whose output buffer drives a
-long wire to the pin, such as ``axi_wvalid`` with about 16 fF of wire on its
-port net. The setup arcs agree to the rounding, which shows that the model
-and the flat sessions time the same database with the same constraints.
+The model's clock-to-output miss stays in as a failing check against the
+2 ps tolerance. Its cause is the way ``write_timing_model`` builds the
+tables (section Timing model), which leaves out the wire from a port's
+output buffer to its pin. Since the flow places the output registers and
+their buffers at the pins, the misses fell from 47.3 ps on the frozen layout
+to 4.65 ps here. The setup arcs agree to the rounding, which shows that the
+model and the flat sessions time the same database with the same
+constraints.
 
 Not checked:
 

@@ -42,11 +42,11 @@ register's arrival are listed per corner under Figures. The Liberty models
 give the range of insertion delay over every register as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 
-The block's tree clocks gated branches later than free ones, so the
-port registers of ``clk`` spread wider than the specification's 5% of the
-period. Until that is fixed, a chip that balances its own flops to the mean
-insertion delay must allow for the spread in its hold margins on the west
-and east edges.
+The port registers of ``clk`` still spread wider than the specification's
+5% of the period at SS (57.6 ps against 45.5 ps), while TT and FF are within
+it. Until that is fixed, a chip that balances its own flops to the mean
+insertion delay must allow for the spread in its margins on the west and
+east edges.
 
 Resets
 ======
@@ -300,12 +300,13 @@ explains, so they are optimistic where that wire is long.
 Figures
 =======
 
-The figures below come from the frozen design's routed run: the flow of
-``33a784d``, with its sign-off by ``make signoff`` at ``ce7343c``, recorded
-in runs/signoff.csv and in Frozen RTL: routed layout and whole sign-off. The reference register arrivals come from
-``make views`` on the same final database. The block is not signed off. Its
-open items, such as the setup and hold misses and the port register spread,
-stand in signoff/pending.
+The figures below come from the release 1.0 run: ``make signoff`` from a
+clean checkout of ``37178a1``, with its sign-off at ``dda964c`` recorded in
+runs/signoff.csv and in Release run: the changed RTL, routed and signed off.
+The reference register arrivals come from ``make views`` on the same final
+database. The block is not signed off. Its open items, the setup miss at SS,
+the port register spread at SS and four slew pins at FF, stand in
+signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -316,41 +317,41 @@ stand in signoff/pending.
      - FF
      - Made by
    * - ``clk`` insertion delay, mean of the port registers
-     - 341.6 ps
-     - 202.5 ps
+     - 348.3 ps
+     - 207.3 ps
      - sign-off, clocks
    * - ``clk`` port registers, largest distance from that mean (bar 45.5 ps,
        open)
-     - 76.3 ps
-     - 53.2 ps
+     - 57.6 ps
+     - 36.7 ps
      - sign-off, clocks
    * - ``pclk`` insertion delay, mean of the port registers
-     - 175.3 ps
-     - 98.0 ps
+     - 174.2 ps
+     - 97.4 ps
      - sign-off, clocks
    * - ``pclk`` port registers, largest distance from that mean
-     - 8.2 ps
-     - 3.1 ps
+     - 11.0 ps
+     - 5.2 ps
      - sign-off, clocks
    * - ``clk`` reference register, early and late arrival
-     - 317.06, 366.15 ps
-     - 189.06, 216.02 ps
+     - 324.49, 372.02 ps
+     - 193.82, 220.71 ps
      - ``make views``
    * - ``pclk`` reference register, early and late arrival
-     - 162.27, 192.41 ps
-     - 90.35, 105.62 ps
+     - 161.64, 191.78 ps
+     - 89.84, 104.93 ps
      - ``make views``
    * - ``clk`` insertion over every register, rising, without derates
-     - 239 to 399 ps
-     - 144 to 249 ps
+     - 281 to 418 ps
+     - 169 to 249 ps
      - ``make views`` (Liberty model)
    * - ``pclk`` insertion over every register, rising, without derates
-     - 129 to 150 ps
-     - 79 to 88 ps
+     - 127 to 153 ps
+     - 77 to 90 ps
      - ``make views`` (Liberty model)
    * - worst functional setup and hold slack (open)
-     - setup -35.4 ps
-     - hold -12.3 ps
+     - setup -47.0 ps
+     - hold +1.3 ps
      - sign-off, slack
 
 .. list-table::
@@ -361,22 +362,22 @@ stand in signoff/pending.
      - Value
      - Made by
    * - power on the workload at SS, with 3 mW for each macro
-     - 49.5 mW
+     - 52.3 mW
      - sign-off, power
    * - static IR drop at 1.0 times peak power, VDD and VSS
-     - 11.00 mV (1.75%), 9.50 mV (1.51%)
+     - 11.18 mV (1.77%), 9.96 mV (1.58%)
      - sign-off, ir
    * - the same scaled to 1.25 times
-     - 13.75 mV (2.18%), 11.88 mV (1.89%)
+     - 13.97 mV (2.22%), 12.45 mV (1.98%)
      - ``make ir-scaled``
    * - block's share of the 18.9 mV budget, VDD and VSS
-     - 73%, 63%
+     - 74%, 66%
      - from the row above
    * - left for bumps, package and chip supply, VDD and VSS
-     - 5.15 mV, 7.02 mV
+     - 4.93 mV, 6.45 mV
      - from the row above
    * - scan chain lengths, chains 0 to 6 on ``clk``
-     - one of 1,698 and six of 1,697 flops
+     - four of 1,835 and three of 1,834 flops
      - ``make scan-sim``
    * - scan chain length, chain 7 on ``pclk``
      - 300 flops

@@ -1,22 +1,20 @@
 # Pitohui-RPE
 
-Pitohui-RPE is the record paging engine of one shader-engine cluster of a desktop GPU. When a work-graph node's on-chip record queue overflows, the engine packs the queue's records into 1 KB pages and writes each page with one AXI4 burst to a slot of that queue's ring in device memory. Launch intents then name the records that the consumer will launch next, and the engine reads their pages back and streams the records out, record aligned, before the consumer asks for them. Spill and fill each run at one 256-bit beat per cycle at the same time. The block is SystemVerilog, about 71,000 cells and ten SRAM macros, taken to layout in ASAP7 at 1.1 GHz with its power grid fed from the package bumps.
+Pitohui-RPE is the record paging engine of one shader-engine cluster of a desktop GPU. When a work-graph node's on-chip record queue overflows, the engine packs the queue's records into 1 KB pages and writes each page with one AXI4 burst to a slot of that queue's ring in device memory. Launch intents then name the records that the consumer will launch next, and the engine reads their pages back and streams the records out, record aligned, before the consumer asks for them. Spill and fill each run at one 256-bit beat per cycle at the same time. The block is SystemVerilog, about 70,650 cells and ten SRAM macros, taken to layout in ASAP7 at 1.1 GHz with its power grid fed from the package bumps.
 
 ![routed rpe block](runs/layout.png)
 
-The routed layout of the frozen RTL (`make picture`, flow of `33a784d`): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
+The routed layout of release 1.0 (`make picture` on the release run, `37178a1`): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
 
 The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc/interface.rst), the integration notes, the review table and the Murphi models. runs/ keeps the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. The frozen RTL was routed and run through the whole sign-off (runs/frozen_full_pass.rst), which passed the bench, coverage, equivalence, gate simulation, crossings, IR drop, DRC, LVS and the SDC checks, and missed setup by 35 ps at SS, hold by 12 ps at FF, port register skew (76 ps against 45 ps) and slew on one select net.
+Release 1.0. The block is **not signed off**: the release run, `make signoff` from a clean checkout of `37178a1` into a fresh build folder (runs/release_run.rst), ended SIGNOFF OPEN. Sign-off passed 25 checks, among them the bench, coverage, mutants, equivalence, gate simulation, crossings, IR drop, DRC, LVS, routing, hold in every mode and corner, and the SDC checks. Three stay open, each in signoff/pending with its figure and cause: setup at SS (-47.0 ps), port register skew at SS (57.6 ps against 45.5 ps) and slew on four pins at FF (0.3206 ns against 0.32 ns). The project's own outline check also fails on utilization (56.12% of the frozen core against 54% +-1), which is listed too.
 
-Since then the RTL has changed in six places, for five causes that the seed sweep and that run found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, and port inputs that reached clock-gate enables. The changed RTL passes the bench, coverage and mutants in sign-off and a sweep of 770 runs, and has been synthesized and placed in the frozen outline with the early sign-off passing. It has been through the clock tree and global route (below), but not routed or signed off yet, so the layout, timing, IR and power figures in the table still come from the frozen RTL.
+The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL fills it to 56.12%.
 
-The clock tree and the global-route stage were rebuilt for port register skew and tried on the frozen placement (runs/clock_tree_closure.rst, flow of `919c3d5`): port buffers and output registers at their pins, port-path clock gates cloned per cluster of registers, leaves balanced on global-route parasitics, and repairs with one corner a session. At global route that layout reads setup +0.5 ps at SS, hold +8.9 ps at FF and +16.2 ps at TT, no pin over slew, and port register skew of 19.1 ps at SS. On the frozen layout global route read the skew 20 ps lower than sign-off did, so these figures wait for a routed layout. The flow's final timing now runs one corner a session and gives sign-off's own figures on the frozen layout (runs/eco_stage.rst). The changed RTL with that tree (flow of `e7f832f`) reads setup -13.9 ps at SS at global route, at the W data registers whose D input now carries the `axi_wready` select, hold +2.7 ps at TT and +7.9 ps at FF, no pin over slew, and port register skew of 46.0 ps at SS, 0.5 ps over the bar.
-
-Figures: bench, coverage and mutants of the changed RTL from `signoff run --only lock,design,bench,coverage,mutants` on the bench of `85c5e4d` (RTL of `e4bc59a`, unchanged since); synthesis and placement of the changed RTL from `make ci` on a clean checkout of `10977cd`; layout, sign-off and own-check figures from the routed layout of the frozen RTL (flow of `33a784d`) and its whole sign-off run with `make signoff` at `ce7343c` (runs/signoff.csv).
+Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change only the final stage's net naming, the sign-off configuration, the pending list, the ECO stage (which `make signoff` does not run) and documents.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -24,27 +22,28 @@ Figures: bench, coverage and mutants of the changed RTL from `signoff run --only
 | fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch | met in the bench |
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 71,268 synthesized (68,208 at freeze), 13,142 flops | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | frozen layout, func: setup SS -30.6 ps (`axi_wready` to the writeback's data clock gate, removed in the changed RTL), output setup SS -35.4 ps (`axi_wdata[227]`), hold FF -12.3 ps (265 spill input endpoints), hold TT -1.3 ps; shift: setup +598 ps, hold +1.6 ps at FF | **open** |
-| port register skew | 5% of the period (45.5 ps) | frozen layout: 76.3 ps at SS, 53.2 ps at FF; rebuilt tree on the frozen placement at global route: 19.1 ps at SS, 14.0 at TT, 11.5 at FF (not routed) | **open** |
-| slew | 0.32 ns | frozen layout: 49 pins at 0.390 ns on the fill unpacker's rotate select | **open** |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | frozen layout: VDD 13.75 mV (2.18%), VSS 11.88 mV (1.89%) (`make ir-scaled` on sign-off's 11.0 and 9.5 mV at 1.0 x) | met |
-| SLVT share | at most 35% of cells | frozen layout: 4.1% of 79,990 final cells (`make slvt-share`) | met |
-| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 56.39% at the floorplan | frozen; utilization **open** |
-| power | peak about 55 mW | frozen layout: 49.5 mW on the workload at SS | recorded |
+| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 83,439 placed with buffers, taps and the tree | over the plan at every depth |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | func: setup SS -47.0 ps (82 endpoints, the fill unpacker's rotate select), output setup SS -13.1 ps (`fill_data[207]`), hold FF +1.3 ps, TT +9.4 ps; shift: setup SS +618.1 ps, hold FF +3.8 ps | **open** |
+| port register skew | 5% of the period (45.5 ps) | 57.6 ps at SS (555 of 2,057 registers over), 40.9 ps at TT, 36.7 ps at FF | **open** |
+| slew | 0.32 ns | 4 pins at 0.3206 ns at FF on the same rotate select net; SS and TT within | **open** |
+| clock pin slew | 60 ps at TT | 40.2 ps | met |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.97 mV (2.22%), VSS 12.45 mV (1.98%) (`make ir-scaled` on sign-off's 11.18 and 9.96 mV at 1.0 x) | met |
+| SLVT share | at most 35% of cells | 4.4% of 83,439 cells (`make slvt-share`) | met |
+| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 56.12% at the floorplan | frozen; utilization **open** |
+| power | peak about 55 mW | 52.3 mW on the workload at SS, 31.5 mW of it in the ten macros | recorded |
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control; six survivors that no legal input can show, each argued in runs/mutants.rst | met |
 
-Open items, each with its figure and cause, are in signoff/pending. The sign-off command has not given SIGNOFF PASS at any level. Other weaknesses that stay listed:
+The setup and slew misses come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew is balanced on global-route parasitics, which do not match the routed clock nets closely enough. Both need another pass through the flow, and the ECO stage on the routed database (`make eco`), whose repair step alone reads setup +6.0 ps on this layout, still has to route clean.
+
+Other weaknesses that stay listed:
 
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
-- The rebuilt flow stores the inverse of each of the 318 output registers moved to their pins, so that QN drives the port buffer directly. Sign-off's equivalence check has not yet run on a netlist with these registers.
-- The bench takes 31 s of simulation of the 40 s that sign-off allows.
-- The ECO stage (`make eco`) repairs setup, hold and slew on the routed database, but its detailed route has not ended clean yet, so `make final` still starts from the routed database (runs/eco_stage.rst).
-- The hand-off views' Liberty models miss the clock-to-output arcs of ports whose buffer sits far from the pin by up to 47 ps at SS (`make views-check`, doc/handoff.rst).
+- The bench took 20.8 s of simulation in the release run, of the 40 s that sign-off allows.
+- The hand-off views' Liberty models miss the flat clock-to-output timing of 7 ports by up to 4.65 ps at SS, against the check's 2 ps tolerance, since the model leaves out the wire from the output buffer to the pin (`make views-check`, doc/handoff.rst).
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
-- `make ci` took 38 minutes on a clean checkout of `e4441e1` on a loaded machine, against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
+- `make ci` took 43 minutes on a clean checkout of `dda964c` with an empty HOME, on a machine shared with the release run's own checks and views, against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
 
 ## Building and testing
 
@@ -52,7 +51,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the IR estimate at placement. On a clean checkout `make ci` took 38 minutes at `e4441e1`, most of it placement and the early constraint checks, against the 20 minutes aimed at.
+It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the IR estimate at placement. On a clean checkout `make ci` took 43 minutes at `dda964c` on a shared machine, most of it placement and the early constraint checks, against the 20 minutes aimed at.
 
 Outside CI:
 
