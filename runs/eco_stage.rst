@@ -244,3 +244,42 @@ Open
   routing before it was stopped), against a budget of well under an hour.
   The routing alone needs the two sweeps of the first iterations (36 min)
   and, while any cell lacks a class peer, the pin access of the whole block.
+
+Kept nets over new cells
+========================
+
+The repair step now also takes the wires from every net whose M1 or M2
+shapes, or V1 vias, cross a new or moved cell, since the router cannot move
+a kept wire that shorts a new cell. On the frozen layout that adds 916 nets
+(2,554 to reroute in all, against 1,638 before), and on the release run's
+routed layout 566 (1,289 in all).
+
+The repair step alone, on the release run's ``route.odb`` with its own
+extraction, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed parasitics of the old nets
+     - before (ps)
+     - after (ps)
+   * - setup SS
+     - -56.0
+     - +6.0
+   * - hold TT
+     - +13.1
+     - +15.7
+   * - hold FF
+     - +0.4
+     - +10.0
+   * - slew violations
+     - 4
+     - 0
+
+It inserted 359 cells and swapped 29 Vt. The session with all three corners
+loaded reads setup at SS 9 ps worse than sign-off (-47.0 ps) on the same
+layout. With the larger set of rerouted nets, the guides' gcells give about
+1.44 million obstructions on the frozen layout. Both routing tries, one on
+each layout, ran beside a sign-off run under a guard that stops the router
+when less than 4 to 5 GB of memory is left, and both were stopped before the
+router's first iteration ended, so the routing of this version is untested.
