@@ -270,3 +270,45 @@ of the port register skew (``axi_wdata[232]`` at 428.9 ps against a mean of
 382.9 ps at SS). The changed RTL has 2,057 port registers on ``clk`` instead
 of 2,783. Nothing here was routed or signed off.
 
+
+Kept head entry, and four rounds of leaf delay
+==============================================
+
+``37178a1`` keeps the writeback's head entry as a net of its own, so that
+synthesis selects the read-ahead entry from registers and ``axi_wready``
+reaches each W data bit after the load decision through one or two gates
+(70,652 cells, 13,142 flops). Its ``make signoff`` from a clean checkout
+read at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, one corner a session
+     - two rounds (``37178a1``)
+     - four rounds (``37178a1`` and this flow)
+   * - setup SS worst (ps)
+     - -5.3 (33 endpoints, clock-gate enables in the writeback)
+     - +0.2
+   * - hold TT, FF worst (ps)
+     - +10.2, +8.2
+     - +19.5, +8.2
+   * - clk port register skew SS, TT, FF (ps, bar 45.5)
+     - 51.0 (4 over), 37.3, 29.6
+     - 27.5, 20.2, 16.9
+   * - port register mean at SS (ps)
+     - 400.7
+     - 408.7
+   * - hold buffers at FF
+     - 1,323
+     - 1,796
+
+The W data setup miss of the earlier section is gone in both. With two
+rounds of leaf delay, the W strobe registers (``u_writeback.axi_wstrb[7]``)
+stayed 51 ps ahead of the mean at SS, because each round raises the mean
+that the next one aims at (389.2, 396.1, 400.7 and 404.9 ps before rounds
+1 to 4), and 116, 89, 88 and 67 leaves were still more than 12 ps early.
+Four rounds bring every port register within 27.5 ps of the mean, at the
+cost of 8 ps more insertion delay and 473 more hold buffers at FF.
+
+The four-round trial ran the global-route stage alone at four threads on
+the clock tree of the same run, and was not routed.

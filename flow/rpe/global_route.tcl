@@ -143,9 +143,11 @@ estimate_parasitics -global_routing
 # builder balanced them on placement estimates, and the global routes then
 # spread them over 60 ps at SS. It ignores set_clock_latency, so this goes
 # after it. Moving only the early registers to the new buffer would speed up
-# the rest of the leaf by up to 28 ps, so the whole leaf is delayed.
+# the rest of the leaf by up to 28 ps, so the whole leaf is delayed. Each
+# round raises the mean by 4 to 7 ps, so two rounds left the W strobe
+# registers 51 ps early at SS, and four are run.
 set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
-foreach round {1 2} {
+foreach round {1 2 3 4} {
     set leaves {}
     set latencies {}
     dict for {interface entry} [port_registers] {
