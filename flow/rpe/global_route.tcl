@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 proc buffer_sinks {net sinks master name} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set buffered [odb::dbNet_create $block $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
     $buffered setSigType CLOCK
     set x_sum 0
     set y_sum 0
