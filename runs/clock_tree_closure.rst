@@ -311,4 +311,8 @@ Four rounds bring every port register within 27.5 ps of the mean, at the
 cost of 8 ps more insertion delay and 473 more hold buffers at FF.
 
 The four-round trial ran the global-route stage alone at four threads on
-the clock tree of the same run, and was not routed.
+the clock tree of the same run, and was not routed. The release run's
+sign-off read the two-round layout at 57.6 ps at SS, 6.6 ps above its global
+route, with the far end at another register, so the trial's 27.5 ps is a
+figure at global route only. The change that names the buffered clock nets
+apart from their buffers came after the trial and has not run yet.

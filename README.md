@@ -34,7 +34,7 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control; six survivors that no legal input can show, each argued in runs/mutants.rst | met |
 
-The setup and slew misses come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew is balanced on global-route parasitics, which do not match the routed clock nets closely enough. Both need another pass through the flow, and the ECO stage on the routed database (`make eco`), whose repair step alone reads setup +6.0 ps on this layout, still has to route clean.
+The setup and slew misses come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew is balanced on global-route parasitics, which do not match the routed clock nets closely enough. Both need another pass through the flow, and the ECO stage on the routed database (`make eco`), whose repair step alone reads setup +6.0 ps on this layout, still has to route clean. Since release 1.0 the global-route stage runs four rounds of port leaf delay in place of two, which read the port register skew at 27.5 ps at SS at global route on the release's clock tree (runs/clock_tree_closure.rst); nothing has been routed with it yet.
 
 Other weaknesses that stay listed:
 
