@@ -279,7 +279,13 @@ extraction, at four threads:
 It inserted 359 cells and swapped 29 Vt. The session with all three corners
 loaded reads setup at SS 9 ps worse than sign-off (-47.0 ps) on the same
 layout. With the larger set of rerouted nets, the guides' gcells give about
-1.44 million obstructions on the frozen layout. Both routing tries, one on
-each layout, ran beside a sign-off run under a guard that stops the router
-when less than 4 to 5 GB of memory is left, and both were stopped before the
-router's first iteration ended, so the routing of this version is untested.
+1.44 million obstructions on the frozen layout. The first two routing tries, one
+on each layout, ran beside a sign-off run under a guard that stops the
+router when less than 4 to 5 GB of memory is left, and both were stopped
+before the router's first iteration ended. A third try on the release
+layout, with only CI beside it, set 82,018 nets aside behind 1,290,979
+obstructions and held 38 GB after 40 minutes without ending its first
+iteration, and was stopped. The obstructions are now the limit: the next
+step is to hide only the kept nets' shapes near the rerouted guides on the
+layers those guides use, or to give the router every net with the guides
+kept.
