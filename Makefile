@@ -110,9 +110,8 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	cat $(BUILD)/route.rpt
 
 # Slew, setup and hold repair on the routed database, rerouting only the nets it
-# changes, then filler: extraction, repair and routing each in a session of
-# their own. The final stage still starts from route.odb, since the ECO's
-# routing does not end clean yet.
+# changes: extraction, repair and routing each in a session of their own. The
+# final stage starts from its result.
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
@@ -129,8 +128,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 # for each mode and corner
 final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
-$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
+$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }

@@ -229,97 +229,8 @@ if {$step eq "repair"} {
         }
     }
 
-    # A new cell has no pin access, and a resized or swapped one keeps that of
-    # its old master. The router's own pin access takes about 17 minutes at
-    # 4 threads here, so each such cell takes the access of the router's class
-    # of identical instances: same master, orientation and track offsets (M1
-    # every 36 nm, M2 every 270 nm). The preferred access point of each pin
-    # comes from any cell of the class that has one there, since an open pin
-    # (a clock load cell's output) has none.
-    proc access_class {master inst} {
-        lassign [$inst getOrigin] x y
-        return [list $master [$inst getOrient] [expr {$x % 36}] [expr {$y % 270}]]
-    }
-    proc flavors {master} {
-        if {![regsub {_ASAP7_75t_(R|L|SL)$} $master {} base]} {
-            return [list $master]
-        }
-        return [list $master ${base}_ASAP7_75t_R ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL]
-    }
-    set lost [dict create]
-    set wanted [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq $master} continue
-        dict set lost $name $inst
-        foreach flavor [flavors $master] {
-            dict set wanted [access_class $flavor $inst] 1
-        }
-    }
-    set class_index [dict create]
-    set class_points [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $lost [$inst getName]]} continue
-        set class [access_class [[$inst getMaster] getName] $inst]
-        if {![dict exists $wanted $class]} continue
-        dict set class_index $class [$inst getPinAccessIdx]
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set points [$iterm getPrefAccessPoints]
-            if {[llength $points] && ![dict exists $class_points $class $pin]} {
-                dict set class_points $class $pin $points
-            }
-        }
-    }
-
-    # A cell whose own class has no access for a connected pin is routed as
-    # another Vt of the same layout, and gets its master back after routing.
-    # Without any, the router runs its own pin access on the whole block.
-    set stand_ins 0
-    set orphans 0
-    foreach inst [dict values $lost] {
-        set own [[$inst getMaster] getName]
-        set found ""
-        foreach flavor [flavors $own] {
-            set class [access_class $flavor $inst]
-            if {$found ne "" || ![dict exists $class_index $class]} continue
-            set complete 1
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}
-                        && ![dict exists $class_points $class [[$iterm getMTerm] getName]]} {
-                    set complete 0
-                }
-            }
-            if {$complete} {
-                set found $flavor
-            }
-        }
-        if {$found eq ""} {
-            incr orphans
-            continue
-        }
-        if {$found ne $own} {
-            odb::dbStringProperty_create $inst eco_master $own
-            $inst swapMaster [[ord::get_db] findMaster $found]
-            incr stand_ins
-        }
-        set class [access_class $found $inst]
-        $inst setPinAccessIdx [dict get $class_index $class]
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            $iterm clearPrefAccessPoints
-            if {![dict exists $class_points $class $pin]} continue
-            foreach point [dict get $class_points $class $pin] {
-                $iterm setAccessPoint [$point getMPin] $point
-            }
-        }
-    }
-    if {$orphans} {
-        odb::dbBoolProperty_create $block eco_pin_access 1
-    }
-
-    # Nets with detailed routes keep them, and only the others are routed.
+    # Guides for the nets that lost their wires. The router reads every other
+    # net's wires as routed.
     global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
 
     set report [open $build_dir/eco_repair.rpt w]
@@ -327,132 +238,53 @@ if {$step eq "repair"} {
     puts $report "repaired, on the old parasitics: $repaired"
     puts $report "cells inserted $inserted, resized $resized, Vt swapped $swapped, legalized [llength $moving]"
     puts $report "nets to reroute [dict size $touched], $covering of them for their shapes over new or moved cells"
-    puts $report "pin access copied for [expr {[dict size $lost] - $orphans}] cells ($stand_ins as another Vt), $orphans left to the router"
     close $report
     save_stage eco_repaired
     exit
 }
 
-# Route step: the router still sweeps the whole block in its first
-# iterations, with every net that has wires (about 50 minutes for the first
-# one at 4 threads here). So each net that keeps its wires and has no port is
-# taken from it: its pins are disconnected and its wire set aside, and where
-# the changed nets are routed its shapes stand as obstructions. The pins are
-# connected again and the wires put back afterwards.
+# Route step. The nets that the repair changed lost their wires there and
+# have new guides. Every other net keeps its wires, which the router reads as
+# routed and rips up only where one of its markers calls for it. The router
+# runs its own pin access on the whole block, since new and resized cells
+# have none. Filler goes in at the final stage.
 read_db $build_dir/eco_repaired.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
-set gcell [lindex [[$block getGCellGrid] getGridX] 1]
-
-# The gcells of the changed nets' guides. Wider margins made too many
-# obstructions: 1.45 million at two gcells took the router past 32 GB.
-set near [dict create]
 set rerouted 0
+set kept [dict create]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] == 0} continue
-    incr rerouted
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        for {set x [expr {[$box xMin] / $gcell}]} {$x <= [$box xMax] / $gcell} {incr x} {
-            for {set y [expr {[$box yMin] / $gcell}]} {$y <= [$box yMax] / $gcell} {incr y} {
-                dict set near "$x $y" 1
-            }
-        }
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        incr rerouted
+    } else {
+        dict set kept [$net getName] [$wire getLength]
     }
 }
+puts "ECO: [dict size $kept] nets keep their wires, $rerouted nets to route"
 
-set held {}
-set obstructions {}
-set via_boxes [dict create]
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set segment [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL" || [llength [$net getBTerms]]} continue
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $segment]} {
-            set shape [$segment cget -shape]
-            if {![dict exists $near "[expr {[$shape xMin] / $gcell}] [expr {[$shape yMin] / $gcell}]"]} continue
-            if {![$shape isVia]} {
-                lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            if {![dict exists $via_boxes [$via getName]]} {
-                set boxes {}
-                foreach box [$via getBoxes] {
-                    lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-                dict set via_boxes [$via getName] $boxes
-            }
-            set point [$segment cget -point]
-            foreach box [dict get $via_boxes [$via getName]] {
-                lassign $box layer x1 y1 x2 y2
-                lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$point x] + $x1}] \
-                    [expr {[$point y] + $y1}] [expr {[$point x] + $x2}] [expr {[$point y] + $y2}]]
-            }
-        }
-    }
-    set pins [$net getITerms]
-    foreach iterm $pins {
-        $iterm disconnect
-    }
-    $wire detach
-    $net clearGuides
-    lappend held [list $net $wire $pins]
-}
-puts "ECO: $rerouted nets to route, [llength $held] nets set aside, [llength $obstructions] obstructions"
-
-# cells that got no pin access from their class
-set access_args {-no_pin_access}
-if {[odb::dbBoolProperty_find $block eco_pin_access] ne "NULL"} {
-    set access_args {}
-}
-
-# detailed route of the changed nets
-detailed_route {*}$access_args -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
-foreach item $held {
-    lassign $item net wire pins
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    $wire attach $net
-}
-foreach inst [$block getInsts] {
-    set property [odb::dbStringProperty_find $inst eco_master]
-    if {$property ne "NULL"} {
-        $inst swapMaster [[ord::get_db] findMaster [$property getValue]]
-        odb::dbProperty_destroy $property
-    }
-}
 if {![design_is_routed -verbose]} {
     error "nets left unrouted"
 }
 
-# Filler goes in after routing, like the platform's own flow. Each gap takes
-# the filler of its neighbours' Vt, so every Vt needs its own.
-set fillers {}
-foreach vt $vt_list {
-    lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+# kept nets whose wires the router changed
+set changed 0
+dict for {name length} $kept {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire getLength] != $length} {
+        incr changed
+    }
 }
-filler_placement $fillers
-global_connect
 
 set channel [open $build_dir/eco_repair.rpt]
 set repair_lines [read $channel]
 close $channel
 set report [open $build_dir/eco.rpt w]
 puts -nonewline $report $repair_lines
-puts $report "nets routed $rerouted, nets set aside [llength $held], obstructions [llength $obstructions]"
+puts $report "nets routed $rerouted, nets with kept wires [dict size $kept], of which the router changed $changed"
 puts $report "router violations $violations"
 close $report
 if {$violations} {
