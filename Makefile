@@ -114,14 +114,20 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # final stage starts from its result.
 eco: $(BUILD)/eco.odb
 
+# The ECO's router runs alone and sweeps the whole block three times for a
+# few thousand nets, so it gets more threads, pinned like the rest.
+ECO_ROUTE_THREADS := 12
+
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/eco.tcl $(STAGE_SCRIPTS) $(KIT)
+	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/eco.tcl $(STAGE_SCRIPTS) $(KIT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
-	for step in extract repair route; do \
+	for step in extract repair; do \
 		ECO_STEP=$$step $(OPENROAD) -log $(BUILD)/eco_$$step.log flow/rpe/eco.tcl > /dev/null \
 			|| { tail -20 $(BUILD)/eco_$$step.log; exit 1; }; \
 	done
+	ECO_STEP=route openroad -threads $(ECO_ROUTE_THREADS) -exit -no_init -log $(BUILD)/eco_route.log flow/rpe/eco.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/eco_route.log; exit 1; }
 	cat $(BUILD)/eco.rpt
 
 # filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
