@@ -115,7 +115,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 eco: $(BUILD)/eco.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
-# few thousand nets, so it gets more threads, pinned like the rest.
+# few thousand nets, so it gets more threads, pinned like the rest. It can
+# stop on a kept net's pin that it finds no access point for (DRT-1231), and
+# is then run again with those nets' wires gone too, at most three times.
 ECO_ROUTE_THREADS := 12
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
@@ -126,8 +128,14 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 		ECO_STEP=$$step $(OPENROAD) -log $(BUILD)/eco_$$step.log flow/rpe/eco.tcl > /dev/null \
 			|| { tail -20 $(BUILD)/eco_$$step.log; exit 1; }; \
 	done
-	ECO_STEP=route openroad -threads $(ECO_ROUTE_THREADS) -exit -no_init -log $(BUILD)/eco_route.log flow/rpe/eco.tcl > /dev/null \
-		|| { tail -20 $(BUILD)/eco_route.log; exit 1; }
+	rm -f $(BUILD)/eco_unreached.txt
+	for attempt in 1 2 3; do \
+		log=$(BUILD)/eco_route_$$attempt.log; \
+		ECO_STEP=route openroad -threads $(ECO_ROUTE_THREADS) -exit -no_init -log $$log flow/rpe/eco.tcl > /dev/null && break; \
+		pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+		if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -20 $$log; exit 1; fi; \
+		printf '%s\n' $$pins >> $(BUILD)/eco_unreached.txt; \
+	done
 	cat $(BUILD)/eco.rpt
 
 # filler, final database, DEF, netlist, SDC and parasitics, then timing in one session

@@ -251,6 +251,23 @@ if {$step eq "repair"} {
 read_db $build_dir/eco_repaired.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
+
+# nets of pins that an earlier try found no access point for
+set unreached $build_dir/eco_unreached.txt
+if {[file exists $unreached]} {
+    set channel [open $unreached]
+    foreach pin [split [string trim [read $channel]] "\n"] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: wires of [$net getName] go, for pin $pin"
+    }
+    close $channel
+}
+
 set rerouted 0
 set kept [dict create]
 foreach net [$block getNets] {
