@@ -142,7 +142,8 @@ proc report_port_skew {corner file} {
                 dict set all $name $latency
             }
         }
-        set mean [expr {[tcl::mathop::+ {*}[dict values $all]] / [dict size $all]}]
+        # sign-off's reference, the mean arrival over all the clock's registers
+        set mean [mean_clock_arrival $clock]
         set bar [expr {$::port_skew_fraction * [get_property [get_clocks $clock] period]}]
 
         dict for {interface registers} $interfaces {
@@ -165,7 +166,7 @@ proc report_port_skew {corner file} {
                 set worst_name $name
             }
         }
-        puts $report [format "port skew %s %s all %d registers mean %.1f worst %.1f ps at %s bar %.1f ps %s %d over" \
+        puts $report [format "port skew %s %s all %d registers, mean clock arrival %.1f, worst %.1f ps at %s bar %.1f ps %s %d over" \
             $corner $clock [dict size $all] $mean $worst $worst_name $bar [expr {$over ? "FAIL" : "pass"}] $over]
     }
     close $report

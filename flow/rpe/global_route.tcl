@@ -73,12 +73,14 @@ set clock_slew_limit 60
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
 buffer_slow_clock_pins $clock_slew_limit $clock_master clock_slew
 
-# Most late port registers sit below a delay buffer that the tree builder put
-# above a gate clone (delaybuf_9 above the writeback's data gate clones 4 and
-# 5, 415 ps against a mean of 385 ps at SS). A branch right below such a
-# buffer is hung from the buffer's input when its port registers lie later
-# than the mean by more than half the buffer's delay, and none of them then
-# falls early.
+# Sign-off holds the port registers to the mean clock arrival of all the
+# clock's registers (mean_clock_arrival), not to their own mean. On the routed
+# layout of the four-round flow that was 349.5 ps at SS, while the port
+# registers lay from 364.7 to 406.4 ps. Most late port registers sit below a
+# delay buffer that the tree builder put above a gate clone. A branch right
+# below such a buffer is hung from the buffer's input when its port registers
+# lie later than the mean by more than half the buffer's delay, and none of
+# them then falls early.
 proc branch_registers {net latencies} {
     set found {}
     foreach sink [$net getITerms] {
@@ -108,7 +110,7 @@ dict for {interface entry} [port_registers] {
         dict set latencies [[sta::sta_to_db_inst $cell] getName] [register_latency $cell]
     }
 }
-set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set mean [mean_clock_arrival clk]
 set moves {}
 foreach delay_buffer [$block getInsts] {
     if {![string match delaybuf_* [$delay_buffer getName]]} continue
@@ -129,7 +131,7 @@ foreach delay_buffer [$block getInsts] {
         }
     }
 }
-puts [format "late branches moved above their delay buffer: %d, port register mean %.1f ps" [expr {[llength $moves] / 2}] $mean]
+puts [format "late branches moved above their delay buffer: %d, mean clock arrival %.1f ps" [expr {[llength $moves] / 2}] $mean]
 global_route -start_incremental
 foreach {sink net} $moves {
     $sink disconnect
@@ -138,14 +140,13 @@ foreach {sink net} $moves {
 global_route -end_incremental -congestion_report_file $build_dir/grt_delay_congestion.rpt
 estimate_parasitics -global_routing
 
-# Leaves whose port registers are clocked well ahead of the port registers'
-# mean get a buffer between the leaf buffer and all its sinks. The tree
+# Leaves whose port registers are clocked well ahead of the mean clock
+# arrival get a buffer between the leaf buffer and all its sinks. The tree
 # builder balanced them on placement estimates, and the global routes then
 # spread them over 60 ps at SS. It ignores set_clock_latency, so this goes
 # after it. Moving only the early registers to the new buffer would speed up
-# the rest of the leaf by up to 28 ps, so the whole leaf is delayed. Each
-# round raises the mean by 4 to 7 ps, so two rounds left the W strobe
-# registers 51 ps early at SS, and four are run.
+# the rest of the leaf by up to 28 ps, so the whole leaf is delayed. Up to
+# four rounds are run.
 set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
 foreach round {1 2 3 4} {
     set leaves {}
@@ -160,14 +161,14 @@ foreach round {1 2 3 4} {
             lappend latencies $latency
         }
     }
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set mean [mean_clock_arrival clk]
     set early {}
     dict for {net values} $leaves {
         if {[tcl::mathop::+ {*}$values] / [llength $values] < $mean - $early_limit} {
             lappend early $net
         }
     }
-    puts [format "port leaf delay, round %d: %d leaf nets ahead of the mean %.1f ps" $round [llength $early] $mean]
+    puts [format "port leaf delay, round %d: %d leaf nets ahead of the mean clock arrival %.1f ps" $round [llength $early] $mean]
     if {![llength $early]} break
 
     global_route -start_incremental
