@@ -111,7 +111,8 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # Slew, setup and hold repair on the routed database, rerouting only the nets it
 # changes: extraction, repair and routing each in a session of their own. The
-# final stage starts from its result.
+# final stage still starts from route.odb, since the ECO's routing has not
+# ended clean yet.
 eco: $(BUILD)/eco.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
@@ -142,8 +143,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 # for each mode and corner
 final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
-$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
+$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }

@@ -289,3 +289,64 @@ iteration, and was stopped. The obstructions are now the limit: the next
 step is to hide only the kept nets' shapes near the rerouted guides on the
 layers those guides use, or to give the router every net with the guides
 kept.
+
+Routing with kept wires
+=======================
+
+The obstructions are gone. The repair step still takes the wires from every
+changed net and from every net whose M1 or M2 shapes cross a new or moved
+cell, and routes them globally. The route step now hands the whole block to
+``detailed_route``, which reads the remaining wires as routed. In its first
+three iterations the router skips every net that came with wires (its
+incremental mode), so only the changed nets are routed, and from the fourth
+on it repairs markers as usual, which can rip up a kept net beside one. The
+router runs its own pin access on the whole block, so the step no longer
+copies access points between cells. It runs at a pinned 12 threads, since
+it runs alone.
+
+On the layout of the four-round flow (closure run, below) the repair step
+inserted 492 cells, resized one and swapped 26 to another Vt, and took the
+wires from 1,732 nets (746 of them for shapes over new or moved cells). The
+first routing try read 83,635 nets with wires and 1,880 without:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - pin access, whole block
+     - 5 min 24 s
+     -
+   * - iteration 0
+     - 25 min 7 s
+     - 5,031 violations, 28.6 GB peak
+   * - iteration 1
+     - 25 min 20 s
+     - 936 violations, 29.9 GB peak
+   * - iteration 2
+     - stopped
+     - ``[ERROR DRT-1231] Pin u_fill_unpacker.out_entry\[2\].data\[31\]_reg/SE does not have access point``
+
+The pin belongs to a kept net (``net9899``, scan enable, 62 pins) on a cell
+that the repair did not touch. The router went on for a minute and a half
+after the message and grew to 43.6 GB, when the kernel stopped it for lack of
+memory. Three single-corner timing sessions ran beside it at the time, so
+whether the message alone would have stopped the step is not known.
+
+``make eco`` now runs the route step up to three times. After a try that
+stops with DRT-1231, the nets of the pins it names lose their wires too and
+the step runs again. The second try, with ``net9899`` rerouted as well, read
+5,028 violations after iteration 0 and 946 after iteration 1, and met the same
+message in iteration 2 on another kept scan enable net:
+
+::
+
+    [ERROR DRT-1231] Pin u_desc_mgr.page_error\[225\]_reg/SE does not have access point
+
+Both pins are scan enable pins of SDFHx1 cells whose nets kept their wires.
+Each try needs about 55 minutes to reach iteration 2, so three tries do not
+fit the time that a routing of the whole block takes (116 minutes). The next
+step is either to reroute every scan enable net with the changed ones, on the
+reading that the kept wires leave those pins no access point, or to route
+every net again from the ECO's global routes.
