@@ -145,6 +145,25 @@ last commit before them.
      - none
      - 0 router markers, DRC clean beyond the stock markers
      - 11,332 um2 cells, 61.63% with macros; port skew 57.6 ps at SS
+   * - four rounds of port leaf delay, routed
+     - ``ee19824``
+     - detailed route, ECO repair (routing stopped, DRT-1231)
+     - -37.5 (flow, one corner a session); +5.8 after the ECO repair
+     - -1.28
+     - +0.1 (TT +4.0)
+     - none
+     - 0 router markers; ECO routing 946 after its second iteration when stopped
+     - port skew 56.9 ps at SS against the mean clock arrival (21.7 ps
+       against the port registers' own mean)
+   * - global route against the mean clock arrival, on the same clock tree
+     - ``9674a96``
+     - global route
+     - -16.4 (one corner a session)
+     - -0.16
+     - +8.2 (TT +10.7)
+     - none
+     - not routed
+     - port skew 47.2 ps at SS (2 over), 40.5 at TT, 36.6 at FF
 
 Records:
 
@@ -157,3 +176,5 @@ Records:
 * The clock tree and timing closure at global route (clock_tree_closure.rst).
 * Better tests for the surviving mutants (mutants.rst).
 * The release run of the changed RTL and its whole sign-off (release_run.rst).
+* The four-round flow routed, the ECO's routing with kept wires and the port
+  skew reference (closure_run.rst).

@@ -102,14 +102,17 @@ ECO recipe
    Cells that the repair did not touch are set LOCKED for
    ``detailed_placement`` and get their status back after it. The wires go
    from every net whose pins changed or whose cells moved, resized cells
-   included, while a Vt swap keeps its wires. New and changed cells get the
-   pin access of an unchanged cell of the same master, orientation and
-   track offsets. A plain ``global_route`` then routes only the nets without
-   wires, and the step writes ``eco_repaired.odb``.
-3. ``route`` takes every other net without a port from the router: its pins
-   are disconnected, its wire is detached, and where the changed nets'
-   guides run, its shapes become obstructions. After ``detailed_route`` the
-   pins and wires are put back, then filler and ``global_connect``.
+   included, while a Vt swap keeps its wires. In the trials below, new and
+   changed cells got the pin access of an unchanged cell of the same master,
+   orientation and track offsets. A plain ``global_route`` then gives the
+   nets without wires their guides, and the step writes
+   ``eco_repaired.odb``.
+3. ``route`` took, in the trials below, every other net without a port from
+   the router: its pins were disconnected, its wire detached, and where the
+   changed nets' guides ran, its shapes became obstructions. After
+   ``detailed_route`` the pins and wires were put back, then filler and
+   ``global_connect``. The step has since changed (Routing with kept
+   wires).
 
 Repair
 ======
@@ -344,7 +347,9 @@ message in iteration 2 on another kept scan enable net:
 
     [ERROR DRT-1231] Pin u_desc_mgr.page_error\[225\]_reg/SE does not have access point
 
-Both pins are scan enable pins of SDFHx1 cells whose nets kept their wires.
+The step then ended with an error, about a minute and a half after the
+message. Both pins are scan enable pins of SDFHx1 cells whose nets kept
+their wires.
 Each try needs about 55 minutes to reach iteration 2, so three tries do not
 fit the time that a routing of the whole block takes (116 minutes). The next
 step is either to reroute every scan enable net with the changed ones, on the

@@ -14,7 +14,7 @@ Release 1.0. The block is **not signed off**: the release run, `make signoff` fr
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL fills it to 56.12%.
 
-Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change only the final stage's net naming, the sign-off configuration, the pending list, the ECO stage (which `make signoff` does not run) and documents.
+Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change the final stage's net naming, the sign-off configuration, the pending list, the ECO stage (which `make signoff` does not run), the global-route stage's balancing of the port registers' clocks, the flow's skew reports and documents. The later flow has been routed once but not signed off (runs/closure_run.rst).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -34,7 +34,9 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control; six survivors that no legal input can show, each argued in runs/mutants.rst | met |
 
-The setup and slew misses come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew is balanced on global-route parasitics, which do not match the routed clock nets closely enough. Both need another pass through the flow, and the ECO stage on the routed database (`make eco`), whose repair step alone reads setup +6.0 ps on this layout, still has to route clean. Since release 1.0 the global-route stage runs four rounds of port leaf delay in place of two, which read the port register skew at 27.5 ps at SS at global route on the release's clock tree (runs/clock_tree_closure.rst); nothing has been routed with it yet.
+The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
+
+After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst). Its routed layout reads setup -37.5 ps at SS in the flow's own sessions (the spill packer's residue lanes), hold +0.1 ps at FF, no pin over the slew limit, and port register skew 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, which read 47.2 ps at SS (2 registers over), 40.5 ps at TT and 36.6 ps at FF at global route on the same tree; it has not been routed. The ECO stage (`make eco`) repairs that layout to setup +5.8 ps and hold +10.0 ps on the routed parasitics, but its routing stops in the router's third iteration on a kept scan enable pin without access point (DRT-1231) and has not ended clean, so `make final` still starts from the routed database.
 
 Other weaknesses that stay listed:
 
@@ -62,7 +64,7 @@ Outside CI:
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS and FF (one session per corner), netlist, SPEF per corner, the integration SDC per mode and corner, the bump map and the IR report with its maps (doc/handoff.rst); `make views-check` compares each view with the design it came from, and `make views-check-selftest` feeds each check a bad input |
-| `make eco` | the ECO stage on the routed database (its routing is still open, see above) |
+| `make eco` | the ECO stage on the routed database: extraction, repair, and routing of the changed nets with every other net's wires kept (its routing does not end clean yet, see above) |
 | `make sweep` | every bench run for seeds 1 to 70 from one Verilator build, with a table of failing seeds |
 | `make ir-picture` | maps of sign-off's IR drop per rail (runs/ir_vdd.png and runs/ir_vss.png are copies from the run above) |
 | `make model` | the Murphi models (rumur) |
