@@ -316,7 +316,8 @@ signoff/pending.
      - SS
      - FF
      - Made by
-   * - ``clk`` insertion delay, mean of the port registers
+   * - ``clk`` mean clock arrival over all its registers, which the port
+       budgets count from
      - 348.3 ps
      - 207.3 ps
      - sign-off, clocks
@@ -325,7 +326,8 @@ signoff/pending.
      - 57.6 ps
      - 36.7 ps
      - sign-off, clocks
-   * - ``pclk`` insertion delay, mean of the port registers
+   * - ``pclk`` mean clock arrival over all its registers, which the port
+       budgets count from
      - 174.2 ps
      - 97.4 ps
      - sign-off, clocks

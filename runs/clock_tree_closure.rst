@@ -314,5 +314,8 @@ The four-round trial ran the global-route stage alone at four threads on
 the clock tree of the same run, and was not routed. The release run's
 sign-off read the two-round layout at 57.6 ps at SS, 6.6 ps above its global
 route, with the far end at another register, so the trial's 27.5 ps is a
-figure at global route only. The change that names the buffered clock nets
+figure at global route only. It is also measured against the port
+registers' own mean, while sign-off measures against the mean clock arrival
+of all the clock's registers. Routed, the four-round flow read 56.9 ps at SS
+against that reference (closure run record). The change that names the buffered clock nets
 apart from their buffers came after the trial and has not run yet.
