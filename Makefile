@@ -109,16 +109,16 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/rpe/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	cat $(BUILD)/route.rpt
 
-# Slew, setup and hold repair on the routed database, rerouting only the nets it
-# changes: extraction, repair and routing each in a session of their own. The
-# final stage still starts from route.odb, since the ECO's routing has not
-# ended clean yet.
+# Port register clocks, slew, setup and hold repaired on the routed database,
+# rerouting the nets it changes: extraction, repair and routing each in a
+# session of their own. The final stage starts from its result.
 eco: $(BUILD)/eco.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
-# few thousand nets, so it gets more threads, pinned like the rest. It can
-# stop on a kept net's pin that it finds no access point for (DRT-1231), and
-# is then run again with those nets' wires gone too, at most three times.
+# few thousand nets, so it gets more threads, pinned like the rest. The first
+# try keeps the wires of every net that the repair left alone, the scan enable
+# nets aside. Should it stop on a kept net's pin that it finds no access point
+# for (DRT-1231), the second routes every net again from fresh global routes.
 ECO_ROUTE_THREADS := 12
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
@@ -129,13 +129,12 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 		ECO_STEP=$$step $(OPENROAD) -log $(BUILD)/eco_$$step.log flow/rpe/eco.tcl > /dev/null \
 			|| { tail -20 $(BUILD)/eco_$$step.log; exit 1; }; \
 	done
-	rm -f $(BUILD)/eco_unreached.txt
-	for attempt in 1 2 3; do \
-		log=$(BUILD)/eco_route_$$attempt.log; \
-		ECO_STEP=route openroad -threads $(ECO_ROUTE_THREADS) -exit -no_init -log $$log flow/rpe/eco.tcl > /dev/null && break; \
-		pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
-		if [ -z "$$pins" ] || [ $$attempt = 3 ]; then tail -20 $$log; exit 1; fi; \
-		printf '%s\n' $$pins >> $(BUILD)/eco_unreached.txt; \
+	rm -f $(BUILD)/eco_route_*.log
+	for scope in kept all; do \
+		log=$(BUILD)/eco_route_$$scope.log; \
+		ECO_STEP=route ECO_ROUTE_SCOPE=$$scope openroad -threads $(ECO_ROUTE_THREADS) -exit -no_init -log $$log \
+			flow/rpe/eco.tcl > /dev/null && break; \
+		if [ $$scope = all ] || ! grep -q 'DRT-1231' $$log; then tail -20 $$log; exit 1; fi; \
 	done
 	cat $(BUILD)/eco.rpt
 
@@ -143,8 +142,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 # for each mode and corner
 final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
-$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
+$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }

@@ -355,3 +355,87 @@ fit the time that a routing of the whole block takes (116 minutes). The next
 step is either to reroute every scan enable net with the changed ones, on the
 reading that the kept wires leave those pins no access point, or to route
 every net again from the ECO's global routes.
+
+Scan enable nets and the fallback
+=================================
+
+Pin access before routing, run alone on the repaired database of the
+four-round layout (``pin_access``, then each instance pin's preferred access
+points read back from the database), found an access point for every one of
+the 288,579 pins, the two failing scan enable pins among them. The cells
+beside the two pins were not new and had not moved: the nearest new cell to
+the first lies two rows away, and none lies within 1 um of the second. The
+message therefore does not come from the repair's placement but from the
+router ripping up a kept net in its third iteration.
+
+Both failing pins are scan enable pins, so the route step now takes the wires
+of every scan enable net on its kept-wire try (``ECO_ROUTE_SCOPE=kept``): 209
+of the 243 scan enable nets still had wires there. Their guides are the
+global-route stage's, which the database keeps. On the same repaired
+database this try read 2,089 nets to route and 83,426 with wires, at 12
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - pin access, whole block
+     - 5 min 28 s
+     -
+   * - iteration 0
+     - 23 min 22 s
+     - 8,381 violations
+   * - iteration 1
+     - 29 min 45 s
+     - 1,183 violations, 30.4 GB peak
+   * - iteration 2
+     - 10 min 3 s
+     - 948 violations
+   * - iteration 3
+     - 8 min 43 s
+     - 13 violations
+   * - iteration 4
+     - 33 s
+     - 0 violations
+   * - whole router
+     - 72 min 29 s
+     - no DRT-1231
+
+The session then ended with exit status 1 right after the router's
+post-processing message. Its log holds nothing after that line, its standard
+error had been discarded, the report file was created but left empty, and no
+database was written, so the routing was lost and its timing was not read.
+The same report code, run on the routed layout with the router left out,
+wrote its report. It showed one fault of its own: ``dbWire getLength``
+returns a pointer in Tcl, so every kept net counted as changed. The count now
+compares the size of each kept net's wire data. The route step now writes the
+routed database before any report, and renames it to the stage's result only
+once every check has passed, and ``make eco`` keeps the router's standard
+error in its own output.
+
+Should the kept-wire try stop with DRT-1231 again, ``make eco`` runs the
+route step once more with ``ECO_ROUTE_SCOPE=all``: every signal net loses
+its wires and is routed globally again with the global-route stage's layer
+adjustments (the global router routes only nets without wires), then in
+detail. The signal wires of a whole routing took 116 minutes at 8 threads.
+
+Port register clocks in the ECO
+===============================
+
+The repair step first measures every port register's clock latency against
+the mean clock arrival of all the clock's registers, at SS, TT and FF, with
+the same measurement that the SDC's port budgets use. A port register later
+than the mean by more than the bar less 8 ps (37.5 ps) at any corner is hung
+from the input of its leaf buffer, one stage up the tree, if the arrival
+there lies within 37.5 ps of the mean at every corner. At most three
+registers join one net, and a register right below a clock gate stays where
+it is. The nets whose pins changed lose their wires like the repair's. The
+global-route stage left the AXI write valid register 47.2 ps late at SS, the
+worst of the clock, below a leaf buffer that took 45 ps. On the four-round
+layout, whose port registers lie up to 56.9 ps late, the step moved 163
+registers and left 945 of those over 37.5 ps in place, every one because
+three registers had joined its leaf buffer's input already; that trial
+repair was not routed.
+

@@ -3,6 +3,7 @@
 source flow/rpe/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/timing.tcl
 
 # Three sessions (ECO_STEP): extract, repair and route. The extraction drops
 # the router's patches from the database it runs on, and the router needs
@@ -95,6 +96,84 @@ if {$step eq "repair"} {
         dict set old_places $name [footprint $inst]
         dict set old_status $name [$inst getPlacementStatus]
     }
+
+    # Port registers against sign-off's reference, the mean clock arrival of
+    # all the clock's registers, at each corner: ::clock_arrival gives each
+    # register's latency, midway between early and late, per corner of this
+    # session. A port register later than the mean by more than the bar less
+    # a margin, at any corner, is hung from the input of its leaf buffer, one
+    # stage up the tree, where the arrival there keeps it within that band at
+    # every corner. The global-route stage left the axi_wvalid register 47 ps
+    # late at SS below a leaf buffer that gave it 45 ps. At most three
+    # registers join one net, and a register right below a clock gate stays.
+    proc port_clock_offsets {corners} {
+        lassign [::clock_arrival::measure clk] name pins means
+        set ::clock_means $means
+        set offsets [dict create]
+        dict for {pin times} $pins {
+            dict for {corner time} $times {
+                dict set offsets [sta::get_full_name $pin] $corner \
+                    [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+            }
+        }
+        return $offsets
+    }
+    proc vertex_offsets {pin corners} {
+        set means $::clock_means
+        set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+        set offsets [dict create]
+        foreach corner $corners {
+            dict set offsets $corner [format %.1f [sta::time_sta_ui [expr {[dict get $times $corner] - [dict get $means $corner]}]]]
+        }
+        return $offsets
+    }
+    set clock_margin 8.0
+    set clock_band [expr {$::port_skew_fraction * [get_property [get_clocks clk] period] - $clock_margin}]
+    set port_clock_pins {}
+    dict for {interface entry} [port_registers] {
+        lassign $entry clock registers
+        if {$clock ne "clk"} continue
+        foreach cell $registers {
+            lappend port_clock_pins [get_full_name [get_pins -of_objects $cell -filter "is_clock == 1"]]
+        }
+    }
+    set offsets [port_clock_offsets $eco_corners]
+    set clock_moves {}
+    set clock_left {}
+    set joined [dict create]
+    foreach pin $port_clock_pins {
+        set late [tcl::mathfunc::max {*}[dict values [dict get $offsets $pin]]]
+        if {$late <= $clock_band} continue
+        set clock_pin [get_pins $pin]
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        set leaf [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $leaf ref_name]]} {
+            lappend clock_left [format "%s %.1f ps late, below %s" $pin $late [get_full_name $leaf]]
+            continue
+        }
+        set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+        set upper [sta::sta_to_db_net [get_nets -of_objects $leaf_input]]
+        set above [vertex_offsets $leaf_input $eco_corners]
+        set values [dict values $above]
+        if {[tcl::mathfunc::max {*}$values] > $clock_band || [tcl::mathfunc::min {*}$values] < -$clock_band
+            || [dict exists $joined [$upper getName]] && [dict get $joined [$upper getName]] >= 3} {
+            lappend clock_left [format "%s %.1f ps late, input of %s at %s" $pin $late [get_full_name $leaf] $above]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        dict incr joined [$upper getName]
+        lappend clock_moves [list $iterm $upper [format "%s %.1f ps late, to the input of %s at %s" $pin $late [get_full_name $leaf] $above]]
+    }
+    foreach move $clock_moves {
+        lassign $move iterm upper text
+        $iterm disconnect
+        $iterm connect $upper
+        puts "ECO clock: $text"
+    }
+    foreach text $clock_left {
+        puts "ECO clock, left: $text"
+    }
+
     set before [eco_figures]
     puts "before: $before"
 
@@ -234,6 +313,13 @@ if {$step eq "repair"} {
     global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
 
     set report [open $build_dir/eco_repair.rpt w]
+    puts $report "port registers hung one stage up the clock tree [llength $clock_moves], late ones left [llength $clock_left]"
+    foreach move $clock_moves {
+        puts $report "  [lindex $move 2]"
+    }
+    foreach text $clock_left {
+        puts $report "  left: $text"
+    }
     puts $report "before: $before"
     puts $report "repaired, on the old parasitics: $repaired"
     puts $report "cells inserted $inserted, resized $resized, Vt swapped $swapped, legalized [llength $moving]"
@@ -244,28 +330,51 @@ if {$step eq "repair"} {
 }
 
 # Route step. The nets that the repair changed lost their wires there and
-# have new guides. Every other net keeps its wires, which the router reads as
-# routed and rips up only where one of its markers calls for it. The router
-# runs its own pin access on the whole block, since new and resized cells
-# have none. Filler goes in at the final stage.
+# have new guides. With ECO_ROUTE_SCOPE=kept every other net keeps its wires,
+# which the router reads as routed and rips up only where one of its markers
+# calls for it. The router runs its own pin access on the whole block, since
+# new and resized cells have none. Filler goes in at the final stage.
+#
+# Two such tries on the four-round layout stopped in the router's third
+# iteration with a kept scan enable pin that had no access point (DRT-1231),
+# each on another net, while pin access before routing found an access point
+# for every pin. The scan enable nets (243 nets, 13,727 pins there) are
+# therefore routed anew on the kept-wire try. With ECO_ROUTE_SCOPE=all, the
+# fallback, every signal net loses its wires and is routed again from fresh
+# global routes with the global-route stage's layer adjustments.
 read_db $build_dir/eco_repaired.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
+set scope $::env(ECO_ROUTE_SCOPE)
 
-# nets of pins that an earlier try found no access point for
-set unreached $build_dir/eco_unreached.txt
-if {[file exists $unreached]} {
-    set channel [open $unreached]
-    foreach pin [split [string trim [read $channel]] "\n"] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
+if {$scope eq "kept"} {
+    set scan_enable_nets 0
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm SE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr scan_enable_nets
+        }
+    }
+    puts "ECO: wires of $scan_enable_nets scan enable nets go"
+} elseif {$scope eq "all"} {
+    # as the global-route stage sets them
+    set_global_routing_layer_adjustment M2 0.6
+    set_global_routing_layer_adjustment M3 0.4
+    set_global_routing_layer_adjustment M4 0.2
+    set_global_routing_layer_adjustment M5-$max_signal_layer 0.1
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "ECO: wires of [$net getName] go, for pin $pin"
     }
-    close $channel
+    # The global router routes only nets without wires, so it runs after them.
+    global_route -congestion_iterations 100 -congestion_report_file $build_dir/eco_all_congestion.rpt -verbose
+    puts "ECO: every signal net is routed again"
+} else {
+    error "ECO_ROUTE_SCOPE is kept or all, not '$scope'"
 }
 
 set rerouted 0
@@ -276,22 +385,28 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         incr rerouted
     } else {
-        dict set kept [$net getName] [$wire getLength]
+        dict set kept [$net getName] [list [$wire length] [$wire count]]
     }
 }
 puts "ECO: [dict size $kept] nets keep their wires, $rerouted nets to route"
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
+# The routed database is written at once and becomes the stage's result only
+# once the checks below pass. One try on the four-round layout ended with
+# exit status 1 right after the router's post-processing, without a message
+# in its log, and its routing was lost.
+write_db $build_dir/eco.odb.partial
+puts "ECO: routed, $violations violations"
 if {![design_is_routed -verbose]} {
     error "nets left unrouted"
 }
 
-# kept nets whose wires the router changed
+# kept nets whose wires the router changed, by the size of their wire data
 set changed 0
 dict for {name length} $kept {
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [$wire getLength] != $length} {
+    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $length} {
         incr changed
     }
 }
@@ -301,11 +416,11 @@ set repair_lines [read $channel]
 close $channel
 set report [open $build_dir/eco.rpt w]
 puts -nonewline $report $repair_lines
-puts $report "nets routed $rerouted, nets with kept wires [dict size $kept], of which the router changed $changed"
+puts $report "routing scope $scope: nets routed $rerouted, nets with kept wires [dict size $kept], of which the router changed $changed"
 puts $report "router violations $violations"
 close $report
 if {$violations} {
     error "$violations routing violations after the ECO, see $build_dir/eco_drc.rpt"
 }
 
-save_stage eco
+file rename -force $build_dir/eco.odb.partial $build_dir/eco.odb
