@@ -181,11 +181,13 @@ if {$step eq "repair"} {
     repair_design -slew_margin 20
 
     # setup, by sizing and Vt swap. Buffer removal crashes the resizer on a
-    # routed database (stitchTrees).
-    repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -max_utilization 70
+    # routed database (stitchTrees). The margin leaves room for the new wires
+    # of the nets that the step reroutes, which these parasitics don't hold;
+    # at 5 ps the four-round layout was repaired to +5.8 ps.
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -max_utilization 70
 
     # hold at TT and FF
-    repair_timing -hold -hold_margin 10 -setup_margin 5 -max_utilization 70 -max_buffer_percent 10
+    repair_timing -hold -hold_margin 10 -setup_margin 10 -max_utilization 70 -max_buffer_percent 10
     set repaired [eco_figures]
     puts "repaired, on the old parasitics: $repaired"
 
