@@ -101,11 +101,16 @@ if {$step eq "repair"} {
     # all the clock's registers, at each corner: ::clock_arrival gives each
     # register's latency, midway between early and late, per corner of this
     # session. A port register later than the mean by more than the bar less
-    # a margin, at any corner, is hung from the input of its leaf buffer, one
+    # 3 ps, at any corner, is hung from the input of its leaf buffer, one
     # stage up the tree, where the arrival there keeps it within that band at
-    # every corner. The global-route stage left the axi_wvalid register 47 ps
-    # late at SS below a leaf buffer that gave it 45 ps. At most three
-    # registers join one net, and a register right below a clock gate stays.
+    # every corner. The latest go first, at most eight registers join one net,
+    # and a register right below a clock gate stays. The global-route stage
+    # left the axi_wvalid register 47 ps late at SS below a leaf buffer that
+    # gave it 45 ps; on the routed layout of the same flow it and six
+    # neighbours lay 48.8 to 51.5 ps late below four leaf buffers fed from
+    # one net, while the next latest registers lay within 41 ps. Only the
+    # moved registers' nets are rerouted, so the others keep the latency that
+    # the extracted layout gives them.
     proc port_clock_offsets {corners} {
         lassign [::clock_arrival::measure clk] name pins means
         set ::clock_means $means
@@ -127,7 +132,7 @@ if {$step eq "repair"} {
         }
         return $offsets
     }
-    set clock_margin 8.0
+    set clock_margin 3.0
     set clock_band [expr {$::port_skew_fraction * [get_property [get_clocks clk] period] - $clock_margin}]
     set port_clock_pins {}
     dict for {interface entry} [port_registers] {
@@ -141,9 +146,15 @@ if {$step eq "repair"} {
     set clock_moves {}
     set clock_left {}
     set joined [dict create]
+    set late_pins {}
     foreach pin $port_clock_pins {
         set late [tcl::mathfunc::max {*}[dict values [dict get $offsets $pin]]]
-        if {$late <= $clock_band} continue
+        if {$late > $clock_band} {
+            lappend late_pins [list $pin $late]
+        }
+    }
+    foreach entry [lsort -real -decreasing -index 1 $late_pins] {
+        lassign $entry pin late
         set clock_pin [get_pins $pin]
         set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
         set leaf [get_cells -of_objects $driver]
@@ -156,7 +167,7 @@ if {$step eq "repair"} {
         set above [vertex_offsets $leaf_input $eco_corners]
         set values [dict values $above]
         if {[tcl::mathfunc::max {*}$values] > $clock_band || [tcl::mathfunc::min {*}$values] < -$clock_band
-            || [dict exists $joined [$upper getName]] && [dict get $joined [$upper getName]] >= 3} {
+            || [dict exists $joined [$upper getName]] && [dict get $joined [$upper getName]] >= 8} {
             lappend clock_left [format "%s %.1f ps late, input of %s at %s" $pin $late [get_full_name $leaf] $above]
             continue
         }
