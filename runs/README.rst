@@ -164,6 +164,16 @@ last commit before them.
      - none
      - not routed
      - port skew 47.2 ps at SS (2 over), 40.5 at TT, 36.6 at FF
+   * - second closure run: the flow against the mean clock arrival, with the ECO
+     - ``225cc0a``
+     - GDS, sign-off (SIGNOFF FAIL: slack and electrical open, clocks failed only on its stale pending row)
+     - -4.5 (sign-off -4.5); -32.1 routed, before the ECO (three corners in one session)
+     - -0.02
+     - -1.4 (TT +13.8)
+     - none
+     - 0 router markers after detailed route and after the ECO's routing
+     - port skew 40.8 ps at SS, 28.9 at TT, 24.2 at FF; 58 pins over slew
+       on one net
 
 Records:
 
@@ -178,3 +188,5 @@ Records:
 * The release run of the changed RTL and its whole sign-off (release_run.rst).
 * The four-round flow routed, the ECO's routing with kept wires and the port
   skew reference (closure_run.rst).
+* The second closure run, from the clock tree to sign-off with the ECO
+  (second_closure_run.rst).

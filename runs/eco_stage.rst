@@ -415,6 +415,12 @@ routed database before any report, and renames it to the stage's result only
 once every check has passed, and ``make eco`` keeps the router's standard
 error in its own output.
 
+On the routed layout of the second closure run the same try, now by ``make
+eco`` at ``225cc0a``, routed 1,852 nets (218 of them scan enable nets) with
+82,655 nets keeping their wires: pin access 7 minutes, then 7,620, 1,174,
+896, 7 and 0 violations over 75 minutes at 12 threads, 30.4 GB at the peak,
+and the step ended clean. The router changed the wires of 301 kept nets.
+
 Should the kept-wire try stop with DRT-1231 again, ``make eco`` runs the
 route step once more with ``ECO_ROUTE_SCOPE=all``: every signal net loses
 its wires and is routed globally again with the global-route stage's layer
@@ -427,15 +433,27 @@ Port register clocks in the ECO
 The repair step first measures every port register's clock latency against
 the mean clock arrival of all the clock's registers, at SS, TT and FF, with
 the same measurement that the SDC's port budgets use. A port register later
-than the mean by more than the bar less 8 ps (37.5 ps) at any corner is hung
-from the input of its leaf buffer, one stage up the tree, if the arrival
-there lies within 37.5 ps of the mean at every corner. At most three
-registers join one net, and a register right below a clock gate stays where
-it is. The nets whose pins changed lose their wires like the repair's. The
-global-route stage left the AXI write valid register 47.2 ps late at SS, the
-worst of the clock, below a leaf buffer that took 45 ps. On the four-round
-layout, whose port registers lie up to 56.9 ps late, the step moved 163
-registers and left 945 of those over 37.5 ps in place, every one because
-three registers had joined its leaf buffer's input already; that trial
-repair was not routed.
+than the mean by more than the bar less a margin, at any corner, is hung from
+the input of its leaf buffer, one stage up the tree, if the arrival there
+lies within the same band at every corner. A register right below a clock
+gate stays where it is. The nets whose pins changed lose their wires like
+the repair's; every other clock net keeps its wires, so the other registers
+keep the latency that the extracted layout gives them. The global-route
+stage left the AXI write valid register 47.2 ps late at SS, the worst of the
+clock, below a leaf buffer that took 45 ps.
 
+The first version used a margin of 8 ps (a band of 37.5 ps) and let at most
+three registers join one net, in the order the registers were listed. On the
+four-round layout, whose port registers lie up to 56.9 ps late, it moved 163
+registers and left 945 over 37.5 ps, every one because three registers had
+joined its leaf buffer's input already; that trial repair was not routed. On
+the routed layout of the flow at ``111b4c0`` (second closure run) it moved
+six and left 62, four of them over the bar: the AXI write side's buffer
+count and read pointer registers, 48.8 to 49.8 ps late, below four leaf
+buffers fed from one net that the two fill read pointer registers and the
+write valid register had filled first. Every other register left lay within
+41 ps. That repair's routing was stopped.
+
+The step now takes the latest registers first, lets up to eight join one
+net, and uses a margin of 3 ps (a band of 42.5 ps), which only those seven
+registers exceeded there.

@@ -4,7 +4,7 @@ Pitohui-RPE is the record paging engine of one shader-engine cluster of a deskto
 
 ![routed rpe block](runs/layout.png)
 
-The routed layout of release 1.0 (`make picture` on the release run, `37178a1`): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
+The routed layout of the second closure run (`make picture` at `225cc0a`, after the ECO): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
 
 The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc/interface.rst), the integration notes, the review table and the Murphi models. runs/ keeps the table of flow runs and a record of each run that decided something.
 
@@ -14,7 +14,7 @@ Release 1.0. The block is **not signed off**: the release run, `make signoff` fr
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL fills it to 56.12%.
 
-Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change the final stage's net naming, the sign-off configuration, the pending list, the ECO stage (which `make signoff` does not run), the global-route stage's balancing of the port registers' clocks, the flow's skew reports and documents. The later flow has been routed once but not signed off (runs/closure_run.rst).
+Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change the final stage's net naming, the sign-off configuration, the pending list, the global-route stage's balancing of the port registers' clocks, the flow's skew reports, the ECO stage (which the final stage now starts from) and documents. The flow at `225cc0a` was taken from the clock tree through sign-off in the second closure run (runs/second_closure_run.rst), whose figures the paragraphs below and the rows that name it give.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -23,10 +23,10 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
 | cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 83,439 placed with buffers, taps and the tree | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | func: setup SS -47.0 ps (82 endpoints, the fill unpacker's rotate select), output setup SS -13.1 ps (`fill_data[207]`), hold FF +1.3 ps, TT +9.4 ps; shift: setup SS +618.1 ps, hold FF +3.8 ps | **open** |
-| port register skew | 5% of the period (45.5 ps) | 57.6 ps at SS (555 of 2,057 registers over), 40.9 ps at TT, 36.7 ps at FF | **open** |
-| slew | 0.32 ns | 4 pins at 0.3206 ns at FF on the same rotate select net; SS and TT within | **open** |
-| clock pin slew | 60 ps at TT | 40.2 ps | met |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | second closure run (`225cc0a`, sign-off): func setup SS -4.5 ps (6 endpoints, `axi_wready` into the AXI write data registers), output setup SS +2.1 ps, hold FF -1.4 ps (4 endpoints into the descriptor table macro), TT +13.8 ps; shift: setup SS +620.1 ps, hold FF -1.4 ps. Release run: setup SS -47.0 ps, hold FF +1.3 ps | **open** |
+| port register skew | 5% of the period (45.5 ps) | second closure run (sign-off): 40.8 ps at SS, 28.9 ps at TT, 24.2 ps at FF, none of 2,057 over. Release run: 57.6 ps at SS | met in the second closure run |
+| slew | 0.32 ns | second closure run (sign-off): 58 pins over at every corner, worst 0.473 ns at SS, all on `net9059`, which the ECO rerouted. Release run: 4 pins at 0.3206 ns at FF | **open** |
+| clock pin slew | 60 ps at TT | 55.0 ps in the second closure run (40.2 ps in the release run) | met |
 | static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.97 mV (2.22%), VSS 12.45 mV (1.98%) (`make ir-scaled` on sign-off's 11.18 and 9.96 mV at 1.0 x) | met |
 | SLVT share | at most 35% of cells | 4.4% of 83,439 cells (`make slvt-share`) | met |
 | outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 56.12% at the floorplan | frozen; utilization **open** |
@@ -36,7 +36,9 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 
 The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
 
-After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst). Its routed layout reads setup -37.5 ps at SS in the flow's own sessions (the spill packer's residue lanes), hold +0.1 ps at FF, no pin over the slew limit, and port register skew 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, which read 47.2 ps at SS (2 registers over), 40.5 ps at TT and 36.6 ps at FF at global route on the same tree; it has not been routed. The ECO stage (`make eco`) repairs that layout to setup +5.8 ps and hold +10.0 ps on the routed parasitics, but its routing stops in the router's third iteration on a kept scan enable pin without access point (DRT-1231) and has not ended clean, so `make final` still starts from the routed database.
+After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed together with every scan enable net while every other net keeps its wires (the router had stopped twice on kept scan enable pins, DRT-1231).
+
+The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Its final layout reads, in the flow's one-corner sessions on the final SPEF: port register skew 40.8 ps at SS, 28.9 at TT and 24.2 at FF (all within 45.5 ps); setup at SS -4.5 ps on 6 endpoints (`axi_wready` into the AXI write data registers); hold at FF -1.4 ps on 4 endpoints (the spill packer's page close registers into the descriptor table macro); and 58 pins over the slew limit at every corner, all on one net (`net9059`, 0.473 ns) whose wire the ECO's rerouting lengthened. Sign-off on that layout (`signoff run --record` inside `make signoff`, build/signoff/rpe of that run) read the same figures: port register skew passes at every corner (40.8, 28.9 and 24.2 ps) and the clock pins' slew at TT is 55.0 ps, so the clocks item is closed; setup, hold at FF and slew stay open; its verdict was SIGNOFF FAIL only because the pending list still held a row for the clocks item, which nothing failed any more, and that row is now removed. Of the project's own checks on this run, ir-scaled and slvt-share passed and check-outline failed on utilization as before; the others had not ended when this was written. The README's target table below is still the release run's, apart from the rows that name the second closure run.
 
 Other weaknesses that stay listed:
 
