@@ -111,8 +111,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # Port register clocks, slew, setup and hold repaired on the routed database,
 # rerouting the nets it changes: extraction, repair and routing each in a
-# session of their own. The final stage starts from its result.
-eco: $(BUILD)/eco.odb
+# session of their own. A second round repairs the first round's result on
+# parasitics extracted from its new wires. The final stage starts from it.
+eco: $(BUILD)/eco2.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
 # few thousand nets, so it gets more threads, pinned like the rest. The first
@@ -121,29 +122,34 @@ eco: $(BUILD)/eco.odb
 # for (DRT-1231), the second routes every net again from fresh global routes.
 ECO_ROUTE_THREADS := 12
 
-$(BUILD)/eco.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/rpe/eco.tcl $(STAGE_SCRIPTS) $(KIT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+# $(1): the round's database, $(2): the database it starts from
+define eco_round
+$(BUILD)/$(1).hash: $(BUILD)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(2).odb flow/rpe/eco.tcl $$(STAGE_SCRIPTS) $$(KIT) ECO_ROUTE_THREADS=$$(ECO_ROUTE_THREADS)
 
-$(BUILD)/eco.odb: $(BUILD)/eco.hash
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	for step in extract repair; do \
-		ECO_STEP=$$step $(OPENROAD) -log $(BUILD)/eco_$$step.log flow/rpe/eco.tcl > /dev/null \
-			|| { tail -20 $(BUILD)/eco_$$step.log; exit 1; }; \
+		ECO_STEP=$$$$step ECO_FROM=$(2) ECO_NAME=$(1) $$(OPENROAD) -log $(BUILD)/$(1)_$$$$step.log flow/rpe/eco.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/$(1)_$$$$step.log; exit 1; }; \
 	done
-	rm -f $(BUILD)/eco_route_*.log
+	rm -f $(BUILD)/$(1)_route_*.log
 	for scope in kept all; do \
-		log=$(BUILD)/eco_route_$$scope.log; \
-		ECO_STEP=route ECO_ROUTE_SCOPE=$$scope openroad -threads $(ECO_ROUTE_THREADS) -exit -no_init -log $$log \
-			flow/rpe/eco.tcl > /dev/null && break; \
-		if [ $$scope = all ] || ! grep -q 'DRT-1231' $$log; then tail -20 $$log; exit 1; fi; \
+		log=$(BUILD)/$(1)_route_$$$$scope.log; \
+		ECO_STEP=route ECO_ROUTE_SCOPE=$$$$scope ECO_FROM=$(2) ECO_NAME=$(1) \
+			openroad -threads $$(ECO_ROUTE_THREADS) -exit -no_init -log $$$$log flow/rpe/eco.tcl > /dev/null && break; \
+		if [ $$$$scope = all ] || ! grep -q 'DRT-1231' $$$$log; then tail -20 $$$$log; exit 1; fi; \
 	done
-	cat $(BUILD)/eco.rpt
+	cat $(BUILD)/$(1).rpt
+endef
+$(eval $(call eco_round,eco,route))
+$(eval $(call eco_round,eco2,eco))
 
 # filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
 # for each mode and corner
 final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
-$(BUILD)/final.hash: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
+$(BUILD)/final.hash: $(BUILD)/eco2.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco2.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }

@@ -8,14 +8,23 @@ source flow/lib/timing.tcl
 # Three sessions (ECO_STEP): extract, repair and route. The extraction drops
 # the router's patches from the database it runs on, and the router needs
 # none of the timing views that the repair holds.
+#
+# A round starts from the database ECO_FROM (route for the first, eco for the
+# second) and writes ECO_NAME.odb. The second round repairs what the first
+# round's rerouting changed, on parasitics extracted from the first round's
+# wires: there a rerouted net of 60 loads grew from 32.4 to 40.9 fF and broke
+# the slew limit, and hold and setup lost up to 14 ps against the figures the
+# first repair had left on the old parasitics.
 set step $::env(ECO_STEP)
+set eco_from $::env(ECO_FROM)
+set eco_name $::env(ECO_NAME)
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 if {$step eq "extract"} {
-    read_db $build_dir/route.odb
+    read_db $build_dir/$eco_from.odb
     define_process_corner -ext_model_index 0 $rules
     extract_parasitics -ext_model_file $rules
-    write_spef $build_dir/route.spef
+    write_spef $build_dir/$eco_from.spef
     exit
 }
 
@@ -32,18 +41,18 @@ if {$step eq "repair"} {
             read_liberty -corner $corner $lib
         }
     }
-    read_db $build_dir/route.odb
+    read_db $build_dir/$eco_from.odb
     set_parasitic_model
 
     # parasitics before the SDC's clock arrivals, and again after its set_load
     foreach corner $eco_corners {
-        read_spef -corner $corner $build_dir/route.spef
+        read_spef -corner $corner $build_dir/$eco_from.spef
     }
     set ::clock_tree_built 1
     read_checked_sdc flow/rpe/rpe_func.sdc
     set_propagated_clock [all_clocks]
     foreach corner $eco_corners {
-        read_spef -corner $corner $build_dir/route.spef
+        read_spef -corner $corner $build_dir/$eco_from.spef
     }
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
     set_dont_use $dont_use_cells
@@ -219,7 +228,7 @@ if {$step eq "repair"} {
             $inst setPlacementStatus $status
         }
     }
-    check_placement -verbose -report_file_name $build_dir/eco_check.rpt
+    check_placement -verbose -report_file_name $build_dir/${eco_name}_check.rpt
 
     # Wires go from nets whose pins changed or whose cells moved.
     set touched [dict create]
@@ -323,9 +332,9 @@ if {$step eq "repair"} {
 
     # Guides for the nets that lost their wires. The router reads every other
     # net's wires as routed.
-    global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
+    global_route -congestion_report_file $build_dir/${eco_name}_congestion.rpt -verbose
 
-    set report [open $build_dir/eco_repair.rpt w]
+    set report [open $build_dir/${eco_name}_repair.rpt w]
     puts $report "port registers hung one stage up the clock tree [llength $clock_moves], late ones left [llength $clock_left]"
     foreach move $clock_moves {
         puts $report "  [lindex $move 2]"
@@ -338,7 +347,7 @@ if {$step eq "repair"} {
     puts $report "cells inserted $inserted, resized $resized, Vt swapped $swapped, legalized [llength $moving]"
     puts $report "nets to reroute [dict size $touched], $covering of them for their shapes over new or moved cells"
     close $report
-    save_stage eco_repaired
+    save_stage ${eco_name}_repaired
     exit
 }
 
@@ -355,7 +364,7 @@ if {$step eq "repair"} {
 # therefore routed anew on the kept-wire try. With ECO_ROUTE_SCOPE=all, the
 # fallback, every signal net loses its wires and is routed again from fresh
 # global routes with the global-route stage's layer adjustments.
-read_db $build_dir/eco_repaired.odb
+read_db $build_dir/${eco_name}_repaired.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
 set scope $::env(ECO_ROUTE_SCOPE)
@@ -384,7 +393,7 @@ if {$scope eq "kept"} {
         }
     }
     # The global router routes only nets without wires, so it runs after them.
-    global_route -congestion_iterations 100 -congestion_report_file $build_dir/eco_all_congestion.rpt -verbose
+    global_route -congestion_iterations 100 -congestion_report_file $build_dir/${eco_name}_all_congestion.rpt -verbose
     puts "ECO: every signal net is routed again"
 } else {
     error "ECO_ROUTE_SCOPE is kept or all, not '$scope'"
@@ -403,13 +412,13 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $kept] nets keep their wires, $rerouted nets to route"
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
 # The routed database is written at once and becomes the stage's result only
 # once the checks below pass. One try on the four-round layout ended with
 # exit status 1 right after the router's post-processing, without a message
 # in its log, and its routing was lost.
-write_db $build_dir/eco.odb.partial
+write_db $build_dir/$eco_name.odb.partial
 puts "ECO: routed, $violations violations"
 if {![design_is_routed -verbose]} {
     error "nets left unrouted"
@@ -424,16 +433,16 @@ dict for {name length} $kept {
     }
 }
 
-set channel [open $build_dir/eco_repair.rpt]
+set channel [open $build_dir/${eco_name}_repair.rpt]
 set repair_lines [read $channel]
 close $channel
-set report [open $build_dir/eco.rpt w]
+set report [open $build_dir/$eco_name.rpt w]
 puts -nonewline $report $repair_lines
 puts $report "routing scope $scope: nets routed $rerouted, nets with kept wires [dict size $kept], of which the router changed $changed"
 puts $report "router violations $violations"
 close $report
 if {$violations} {
-    error "$violations routing violations after the ECO, see $build_dir/eco_drc.rpt"
+    error "$violations routing violations after the ECO, see $build_dir/${eco_name}_drc.rpt"
 }
 
-file rename -force $build_dir/eco.odb.partial $build_dir/eco.odb
+file rename -force $build_dir/$eco_name.odb.partial $build_dir/$eco_name.odb
