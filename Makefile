@@ -289,7 +289,6 @@ FORCE:
 	check-outline check-outline-selftest clock-tree clock-tree-selftest views
 
 FINAL ?= $(BUILD)
-SYNTH ?= $(BUILD)/synth.v
 SIGNOFF_OUT ?= build/signoff/rpe
 CHECKS := build/checks/$(notdir $(FINAL))
 CHECK_OPENROAD := openroad -threads 4 -exit -no_init
@@ -334,16 +333,16 @@ slvt-share-selftest: $(FINAL)/final.v | $(CHECKS)/selftest
 	@echo "slvt-share refused a netlist with every RVT cell made SLVT"
 
 # outline and utilization of the final database
-check-outline: $(FINAL)/final.odb $(SYNTH) | $(CHECKS)
-	FINAL_DB=$(FINAL)/final.odb SYNTH_NETLIST=$(SYNTH) REPORT=$(CHECKS)/outline.rpt \
+check-outline: $(FINAL)/final.odb $(FINAL)/floorplan.odb | $(CHECKS)
+	FINAL_DB=$(FINAL)/final.odb FLOORPLAN_DB=$(FINAL)/floorplan.odb REPORT=$(CHECKS)/outline.rpt \
 		$(CHECK_OPENROAD) -log $(CHECKS)/outline.log flow/checks/outline.tcl > /dev/null \
 		|| { cat $(CHECKS)/outline.rpt; tail -5 $(CHECKS)/outline.log; exit 1; }
 	cat $(CHECKS)/outline.rpt
 
-check-outline-selftest: $(FINAL)/final.odb $(SYNTH) | $(CHECKS)/selftest
+check-outline-selftest: $(FINAL)/final.odb $(FINAL)/floorplan.odb | $(CHECKS)/selftest
 	FINAL_DB=$(FINAL)/final.odb WRONG_DB=$(CHECKS)/selftest/wrong_outline.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/selftest/wrong_outline.log flow/checks/wrong_outline.tcl > /dev/null
-	if FINAL_DB=$(CHECKS)/selftest/wrong_outline.odb SYNTH_NETLIST=$(SYNTH) REPORT=$(CHECKS)/selftest/outline.rpt \
+	if FINAL_DB=$(CHECKS)/selftest/wrong_outline.odb FLOORPLAN_DB=$(FINAL)/floorplan.odb REPORT=$(CHECKS)/selftest/outline.rpt \
 		$(CHECK_OPENROAD) -log $(CHECKS)/selftest/outline.log flow/checks/outline.tcl > /dev/null; then \
 		cat $(CHECKS)/selftest/outline.rpt; echo "check-outline passed a core cut to 80% of its height"; exit 1; fi
 	grep "FAIL  core height" $(CHECKS)/selftest/outline.rpt

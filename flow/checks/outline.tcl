@@ -1,12 +1,10 @@
-# Outline of the final database against the synthesized area
+# Outline of the final database against the area at the floorplan
 
 source flow/rpe/setup.tcl
 source flow/lib/kit.tcl
-source flow/lib/stage.tcl
-source flow/scripts/scan_swap.tcl
 
 set final_db $::env(FINAL_DB)
-set synth_netlist $::env(SYNTH_NETLIST)
+set floorplan_db $::env(FLOORPLAN_DB)
 set report [open $::env(REPORT) w]
 
 set failures 0
@@ -24,25 +22,24 @@ proc area_um2 {master} {
     return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# synthesized area, scan flops included, as the outline was derived
-foreach lef [cell_lefs] {
-    read_lef $lef
+# Cells at the floorplan: the synthesized netlist with scan flops swapped in
+# and ABC's buffers removed, which is what placement starts from. Taps and
+# macros are counted from the final database below.
+proc block_of {path} {
+    set database [odb::dbDatabase_create]
+    odb::read_db $database $path
+    return [[$database getChip] getBlock]
 }
-read_views $synth_corner
-read_verilog $synth_netlist
-link_design $design
-scan_swap
-set synth_cells 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set synth_cells [expr {$synth_cells + [area_um2 [$inst getMaster]]}]
+set floorplan_cells 0.0
+foreach inst [[block_of $floorplan_db] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getName] ne $tap_cell} {
+        set floorplan_cells [expr {$floorplan_cells + [area_um2 $master]}]
     }
 }
 
 # final database
-set database [odb::dbDatabase_create]
-odb::read_db $database $final_db
-set block [[$database getChip] getBlock]
+set block [block_of $final_db]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -72,7 +69,7 @@ foreach inst [$block getInsts] {
 
 puts $report [format "die                 %.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                %.3f x %.3f um, %.1f um2" $core_w $core_h $core_area]
-puts $report [format "synthesized cells   %.1f um2 (%s, scan flops swapped in)" $synth_cells $synth_netlist]
+puts $report [format "floorplan cells     %.1f um2 (%s: scan flops swapped in, ABC's buffers removed)" $floorplan_cells $floorplan_db]
 puts $report [format "final cells         %.1f um2, %d fillers left out" $placed_area $filler_count]
 puts $report [format "taps                %.1f um2" $tap_area]
 puts $report [format "macros              %.1f um2" $macro_area]
@@ -85,8 +82,8 @@ verdict [expr {abs($core_h - $aspect_ratio * $core_w) <= $row_height}] "core hei
 verdict [expr {abs($die_width - $core_w - 2 * $die_margin_x) < 0.001 && abs($die_height - $core_h - 2 * $die_margin_y) < 0.001}] \
     "die margins" [format "%.3f and %.3f um" [expr {($die_width - $core_w) / 2}] [expr {($die_height - $core_h) / 2}]]
 
-set outline_pct [expr {100.0 * ($synth_cells + $tap_area + $macro_area) / $core_area}]
-verdict [expr {abs($outline_pct - 100 * $target_utilization) <= 1.0}] "synthesized utilization 54% +-1" \
+set outline_pct [expr {100.0 * ($floorplan_cells + $tap_area + $macro_area) / $core_area}]
+verdict [expr {abs($outline_pct - 100 * $target_utilization) <= 1.0}] "utilization at the floorplan 54% +-1" \
     [format "%.2f%%" $outline_pct]
 puts $report [format "final utilization   %.2f%% (cells, taps and macros over the core; no bar)" \
     [expr {100.0 * ($placed_area + $tap_area + $macro_area) / $core_area}]]

@@ -17,6 +17,12 @@ link_design $design
 # Scan cells go in before the outline is judged, since they are a fifth larger.
 scan_swap
 
+# ABC's speed script buffers for its own load model: 7,312 buffers (534 um2)
+# in the synthesized netlist of the changed RTL, which placement's electrical
+# and timing repair redo on the placed wires. They go before the outline is
+# judged, so the floorplan holds the logic alone.
+remove_buffers
+
 read_checked_sdc flow/rpe/rpe_func.sdc
 
 # outline
