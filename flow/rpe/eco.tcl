@@ -200,14 +200,95 @@ if {$step eq "repair"} {
     # slew
     repair_design -slew_margin 20
 
+    # Hold buffers that setup needs back. Hold repair of an earlier stage or
+    # round may have buffered a port input's trunk for endpoints whose hold
+    # slack has since grown: on the first round's layout, hold20309 and
+    # hold20310 sat on axi_wready ahead of every load and added 67 ps at SS
+    # to the six setup misses into axi_wdata, while the hold slack through
+    # them read +41 ps at FF. A hold buffer on a path under the setup margin
+    # at SS is tried out: its loads join its input net, and it goes if the
+    # worst hold slack through those loads stays at the hold margin or more
+    # at every corner; else the loads return. The joined net has no
+    # parasitics until it is routed, so the try reads less wire delay than
+    # the routed net will have, which errs on the side of hold. One buffer
+    # is tried at a time, since two can share a path.
+    proc worst_hold_through {pins corner} {
+        set paths [find_timing_paths -through $pins -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            return {}
+        }
+        return [sta::time_sta_ui [[lindex $paths 0] slack]]
+    }
+    set hold_margin 10.0
+    set setup_margin 10.0
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $setup_margin -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set cell_name [get_full_name $cell]
+            if {[string match hold* $cell_name] && [string match BUF* [get_property $cell ref_name]]
+                && $cell_name ni $candidates} {
+                lappend candidates $cell_name
+            }
+        }
+    }
+    set recovered {}
+    set hold_kept {}
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getBTerms]]} {
+            lappend hold_kept "$name drives a port"
+            puts "ECO hold buffer kept: $name drives a port"
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        set load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        set keep 0
+        set text ""
+        foreach corner $eco_corners {
+            set slack [worst_hold_through $load_pins $corner]
+            if {$slack eq ""} continue
+            append text [format " %s hold %.1f ps" $corner $slack]
+            if {$slack < $hold_margin} {
+                set keep 1
+            }
+        }
+        if {$keep} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lappend hold_kept "$name, without it$text"
+            puts "ECO hold buffer kept: $name, without it$text"
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend recovered "$name, without it$text"
+        puts "ECO hold buffer removed: $name, without it$text"
+    }
+
     # setup, by sizing and Vt swap. Buffer removal crashes the resizer on a
     # routed database (stitchTrees). The margin leaves room for the new wires
     # of the nets that the step reroutes, which these parasitics don't hold;
     # at 5 ps the four-round layout was repaired to +5.8 ps.
-    repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -max_utilization 70
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -max_utilization 70
 
     # hold at TT and FF
-    repair_timing -hold -hold_margin 10 -setup_margin 10 -max_utilization 70 -max_buffer_percent 10
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70 -max_buffer_percent 10
     set repaired [eco_figures]
     puts "repaired, on the old parasitics: $repaired"
 
@@ -341,6 +422,13 @@ if {$step eq "repair"} {
     }
     foreach text $clock_left {
         puts $report "  left: $text"
+    }
+    puts $report "hold buffers on setup paths under the margin [llength $candidates], removed [llength $recovered]"
+    foreach text $recovered {
+        puts $report "  removed: $text"
+    }
+    foreach text $hold_kept {
+        puts $report "  kept: $text"
     }
     puts $report "before: $before"
     puts $report "repaired, on the old parasitics: $repaired"
