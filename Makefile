@@ -295,10 +295,13 @@ CHECK_OPENROAD := openroad -threads 4 -exit -no_init
 
 # The whole flow to GDS, sign-off, then the checks that sign-off leaves to us.
 # A FAIL from sign-off (exit 1) still lets every own check run, and the target
-# then fails. The run's figures go to runs/signoff.csv.
+# then fails. The run's figures go to runs/signoff.csv. Sign-off's parallel
+# jobs change no result; fewer leave memory for a routing run beside it.
+SIGNOFF_JOBS := 8
+
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 8 --record || status=$$?; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
