@@ -43,6 +43,14 @@ if {$step eq "repair"} {
     }
     read_db $build_dir/$eco_from.odb
     set_parasitic_model
+    # Placement estimates first, so that a net which the repairs change or
+    # create is estimated again from its pins' places, where without them it
+    # would be timed with no wire at all (EST-0027). The extracted parasitics
+    # then replace the estimates of every net that the layout holds. In the
+    # second round on the second closure run's layout, the repair without
+    # estimates left SS setup at +1.5 ps, and the routed result read -9.4 ps,
+    # on a path through a buffer that the round's slew repair had inserted.
+    estimate_parasitics -placement
 
     # parasitics before the SDC's clock arrivals, and again after its set_load
     foreach corner $eco_corners {
