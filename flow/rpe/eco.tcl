@@ -43,14 +43,6 @@ if {$step eq "repair"} {
     }
     read_db $build_dir/$eco_from.odb
     set_parasitic_model
-    # Placement estimates first, so that a net which the repairs change or
-    # create is estimated again from its pins' places, where without them it
-    # would be timed with no wire at all (EST-0027). The extracted parasitics
-    # then replace the estimates of every net that the layout holds. In the
-    # second round on the second closure run's layout, the repair without
-    # estimates left SS setup at +1.5 ps, and the routed result read -9.4 ps,
-    # on a path through a buffer that the round's slew repair had inserted.
-    estimate_parasitics -placement
 
     # parasitics before the SDC's clock arrivals, and again after its set_load
     foreach corner $eco_corners {
@@ -202,12 +194,6 @@ if {$step eq "repair"} {
         puts "ECO clock, left: $text"
     }
 
-    set before [eco_figures]
-    puts "before: $before"
-
-    # slew
-    repair_design -slew_margin 20
-
     # Hold buffers that setup needs back. Hold repair of an earlier stage or
     # round may have buffered a port input's trunk for endpoints whose hold
     # slack has since grown: on the first round's layout, hold20309 and
@@ -288,6 +274,27 @@ if {$step eq "repair"} {
         lappend recovered "$name, without it$text"
         puts "ECO hold buffer removed: $name, without it$text"
     }
+
+    # Placement estimates under the extracted parasitics, so that a net which
+    # the repairs change or create is estimated again from its pins' places,
+    # where without them it would be timed with no wire at all (EST-0027).
+    # The extracted parasitics then replace the estimates of every net that
+    # the layout holds. In the second round on the second closure run's
+    # layout, the repair without estimates left SS setup at +1.5 ps, and the
+    # routed result read -9.4 ps, on a path through a buffer that the round's
+    # slew repair had inserted. The estimates come after the clock step's and
+    # the hold buffer step's edits, since the repairs stop on edits made after
+    # them (EST-0104, inconsistent parasitics state).
+    estimate_parasitics -placement
+    foreach corner $eco_corners {
+        read_spef -corner $corner $build_dir/$eco_from.spef
+    }
+
+    set before [eco_figures]
+    puts "before: $before"
+
+    # slew
+    repair_design -slew_margin 20
 
     # setup, by sizing and Vt swap. Buffer removal crashes the resizer on a
     # routed database (stitchTrees). The margin leaves room for the new wires
