@@ -113,8 +113,18 @@ repair (with the hold buffer step) gave:
    cells inserted 113, resized 0, Vt swapped 5, legalized 113
    nets to reroute 409, 183 of them for their shapes over new or moved cells
 
-That repair was not routed. The changed ECO runs first in the layout without
-ABC's buffers (floorplan_without_abc_buffers.rst).
+That repair was not routed.
+
+On the layout without ABC's buffers (floorplan_without_abc_buffers.rst) the
+first round's repair at ``23f44cc`` stopped right after its clock step, which
+had hung four fill unpacker registers (43.2 to 44.0 ps late at SS) one stage
+up the tree: ``[ERROR EST-0104] inconsistent parasitics state``. The repairs
+refuse to start while nets edited after the last estimate wait to be
+estimated again. ``2984c1e`` therefore runs the hold buffer step before the
+slew repair and estimates after both edits, reading the extracted parasitics
+again over the estimates. The stopped session had read that layout, three
+corners in one session, after the clock step and before any repair: setup SS
+-1.5 ps, hold FF +4.1 ps, TT +13.0 ps, no pin over slew.
 
 A third round that was not run
 ==============================

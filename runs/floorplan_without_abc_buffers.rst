@@ -96,6 +96,15 @@ where the second closure run missed by 16.4 ps, so the change was kept.
 Detailed route and after
 ========================
 
-Detailed route of this layout started at ``0d4e72c`` (the floorplan change,
-the ECO's second round and its hold buffer recovery), whose stages up to
-global route have the same inputs. See the table of runs for how far it came.
+Detailed route ran by ``make`` at ``0d4e72c``, whose route stage has the same
+inputs as at the head: 0 router markers and 0 antenna violations after
+123 minutes at eight threads, beside other runs (peak 26.5 GB; the second
+closure run's took 106 minutes alone). A first start of it was stopped by the
+kernel for lack of memory while a sign-off ran beside it, and was started
+again from global route.
+
+The ECO's first round at ``23f44cc`` stopped in its repair with EST-0104
+(eco_rounds.rst); before that error the session had read, after the clock step
+moved four fill unpacker registers one stage up the tree: setup SS -1.5 ps,
+hold SS +26.7 ps, TT +13.0 ps, FF +4.1 ps, no pin over slew (three corners in
+one session). The ECO at ``2984c1e`` was running when this was written.
