@@ -174,6 +174,25 @@ last commit before them.
      - 0 router markers after detailed route and after the ECO's routing
      - port skew 40.8 ps at SS, 28.9 at TT, 24.2 at FF; 58 pins over slew
        on one net
+   * - second closure run, the ECO's second round
+     - ``23212e8`` (ECO), ``d6e166d`` (final stage, sign-off)
+     - GDS; sign-off stopped for lack of memory after its timing groups, and a second run's equivalence miss was not repeated by ``--only equiv``
+     - -9.4 (flow's final timing; sign-off -9.4)
+     - -0.03
+     - +8.4 (TT +16.7)
+     - none
+     - 0 router markers after the second round's routing
+     - no pin over slew, capacitance or fanout; port skew not read (no sign-off clocks group ended)
+   * - floorplan without ABC's buffers
+     - working tree after ``23212e8``, the floorplan of ``1c92361``
+     - global route (detailed route running at ``0d4e72c``)
+     - +0.1 (one corner a session)
+     - 0.0
+     - +9.9 (TT +17.0)
+     - none
+     - not routed
+     - 9,478.7 um2 cells at the floorplan, 53.89%; 78,336 cells after
+       global route; port skew 46.7 ps at SS (4 over), 37.0 at TT, 31.1 at FF
 
 Records:
 
@@ -190,3 +209,7 @@ Records:
   skew reference (closure_run.rst).
 * The second closure run, from the clock tree to sign-off with the ECO
   (second_closure_run.rst).
+* The ECO's second round, hold buffers given back to setup, and placement
+  estimates in the ECO's repair (eco_rounds.rst).
+* The floorplan without ABC's buffers, to global route
+  (floorplan_without_abc_buffers.rst).

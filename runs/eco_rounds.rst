@@ -137,3 +137,32 @@ placement estimates, and with the hold buffer step left out. The same step
 ran to its end on the first round's ``eco.odb`` with the same script. The
 cause was not found, so a third round on that layout was not run. The
 Makefile has two rounds.
+
+Sign-off on the second round's layout
+=====================================
+
+A sign-off run on that layout (``make signoff`` at ``d6e166d``, sign-off at
+three jobs) was stopped by the kernel for lack of memory after its timing
+groups, while a detailed route ran beside it. It had read setup at SS
+-9.4 ps in the functional mode and hold met at every corner in both modes
+(FF +8.4 ps), as the flow's final timing did. Its own checks then tried to
+rebuild the floorplan of the newer flow in the same build folder, since the
+sub-make for the own checks does not carry make's ``-o`` options, and were
+stopped; the floorplan, placement, clock tree and global route databases of
+that folder are since the newer flow's, while its ECO and final databases
+are still the second round's.
+
+A second sign-off run on the same final files (``signoff run --record`` at
+two jobs, started by hand at ``23f44cc``'s configuration with the pending
+list of this record) reported ``equiv`` FAIL: 58 of 722 outputs and 58 of
+13,142 registers' next states differ from the synthesized netlist (the AR
+channel's address and length registers, the AW length registers and the
+interrupt synchroniser, with their outputs). ``signoff run --only equiv`` on
+the same files, run right after it into another folder, passed all 6 items
+in 199 s. A comparison of the first and second rounds' databases, following
+every input pin through buffers to its driver and comparing each cell's
+function, found one difference: the inputs A and B of one OR3 swapped by the
+setup repair (RSZ-0043), which does not change the function. The failing
+comparison is therefore not explained; it ran while the machine was short of
+memory. It is listed, and the next whole sign-off run will show whether it
+comes back.

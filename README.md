@@ -12,9 +12,9 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 Release 1.0. The block is **not signed off**: the release run, `make signoff` from a clean checkout of `37178a1` into a fresh build folder (runs/release_run.rst), ended SIGNOFF OPEN. Sign-off passed 25 checks, among them the bench, coverage, mutants, equivalence, gate simulation, crossings, IR drop, DRC, LVS, routing, hold in every mode and corner, and the SDC checks. Three stay open, each in signoff/pending with its figure and cause: setup at SS (-47.0 ps), port register skew at SS (57.6 ps against 45.5 ps) and slew on four pins at FF (0.3206 ns against 0.32 ns). The project's own outline check also fails on utilization (56.12% of the frozen core against 54% +-1), which is listed too.
 
-The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL fills it to 56.12%.
+The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
-Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change the final stage's net naming, the sign-off configuration, the pending list, the global-route stage's balancing of the port registers' clocks, the flow's skew reports, the ECO stage (which the final stage now starts from) and documents. The flow at `225cc0a` was taken from the clock tree through sign-off in the second closure run (runs/second_closure_run.rst), whose figures the paragraphs below and the rows that name it give.
+Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change the final stage's net naming, the sign-off configuration, the pending list, the global-route stage's balancing of the port registers' clocks, the flow's skew reports, the ECO stage (which the final stage now starts from) and documents. The flow at `225cc0a` was taken from the clock tree through sign-off in the second closure run (runs/second_closure_run.rst), and its layout through a second ECO round at `23212e8` (runs/eco_rounds.rst); the paragraphs below and the rows that name them give their figures. The flow at the head of main differs from both in its floorplan (ABC's buffers removed) and in its ECO repair (hold buffers given back to setup, placement estimates for the nets it changes): it was run to global route (runs/floorplan_without_abc_buffers.rst), and no layout of it has been signed off yet.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -22,14 +22,14 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 | fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch | met in the bench |
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 83,439 placed with buffers, taps and the tree | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | second closure run (`225cc0a`, sign-off): func setup SS -4.5 ps (6 endpoints, `axi_wready` into the AXI write data registers), output setup SS +2.1 ps, hold FF -1.4 ps (4 endpoints into the descriptor table macro), TT +13.8 ps; shift: setup SS +620.1 ps, hold FF -1.4 ps. Release run: setup SS -47.0 ps, hold FF +1.3 ps | **open** |
+| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 78,336 after global route with buffers, taps and the tree (83,439 in the release run) | over the plan at every depth |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | second closure run after the ECO's second round (flow's final timing, one session a corner on the final SPEF; sign-off's timing groups read the same): func setup SS -9.4 ps (9 endpoints, fill staging tail pointer into its read-ahead registers), hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps); shift setup SS +620.1 ps. After the first round: setup SS -4.5 ps, hold FF -1.4 ps. Release run: setup SS -47.0 ps, hold FF +1.3 ps | **open** |
 | port register skew | 5% of the period (45.5 ps) | second closure run (sign-off): 40.8 ps at SS, 28.9 ps at TT, 24.2 ps at FF, none of 2,057 over. Release run: 57.6 ps at SS | met in the second closure run |
-| slew | 0.32 ns | second closure run (sign-off): 58 pins over at every corner, worst 0.473 ns at SS, all on `net9059`, which the ECO rerouted. Release run: 4 pins at 0.3206 ns at FF | **open** |
+| slew | 0.32 ns | second closure run after the ECO's second round (flow's final timing): no pin over slew, capacitance or fanout at any corner in either mode. After the first round: 58 pins over, worst 0.473 ns, all on `net9059`. Release run: 4 pins at 0.3206 ns at FF | met in the flow's final timing; no sign-off run on that layout has ended |
 | clock pin slew | 60 ps at TT | 55.0 ps in the second closure run (40.2 ps in the release run) | met |
 | static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.97 mV (2.22%), VSS 12.45 mV (1.98%) (`make ir-scaled` on sign-off's 11.18 and 9.96 mV at 1.0 x) | met |
 | SLVT share | at most 35% of cells | 4.4% of 83,439 cells (`make slvt-share`) | met |
-| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 56.12% at the floorplan | frozen; utilization **open** |
+| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-floorplan` on the run to global route; 56.12% with them, as in the release run) | met at the floorplan; no signed-off layout of it yet |
 | power | peak about 55 mW | 52.3 mW on the workload at SS, 31.5 mW of it in the ten macros | recorded |
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control; six survivors that no legal input can show, each argued in runs/mutants.rst | met |
@@ -40,7 +40,15 @@ After the release, the flow with four rounds of port leaf delay was routed once 
 
 The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Its final layout reads, in the flow's one-corner sessions on the final SPEF: port register skew 40.8 ps at SS, 28.9 at TT and 24.2 at FF (all within 45.5 ps); setup at SS -4.5 ps on 6 endpoints (`axi_wready` into the AXI write data registers); hold at FF -1.4 ps on 4 endpoints (the spill packer's page close registers into the descriptor table macro); and 58 pins over the slew limit at every corner, all on one net (`net9059`, 0.473 ns) whose wire the ECO's rerouting lengthened. Sign-off on that layout (`signoff run --record` inside `make signoff`, build/signoff/rpe of that run) read the same figures: port register skew passes at every corner (40.8, 28.9 and 24.2 ps) and the clock pins' slew at TT is 55.0 ps, so the clocks item is closed; setup, hold at FF and slew stay open; its verdict was SIGNOFF FAIL only because the pending list still held a row for the clocks item, which nothing failed any more, and that row is now removed. Of the project's own checks on this run, ir-scaled and slvt-share passed and check-outline failed on utilization as before; the others had not ended when this was written. The README's target table below is still the release run's, apart from the rows that name the second closure run.
 
+A second ECO round on that layout (`make -o build/rpe/eco.odb build/rpe/eco2.odb` at `23212e8`, runs/eco_rounds.rst) repaired on the first round's extracted parasitics and rerouted 847 nets, with 0 router markers. Its final layout reads no pin over slew, capacitance or fanout at any corner, and hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps, SS +25.8 ps), but setup at SS -9.4 ps on 9 endpoints, on a fill staging path through a buffer that the round's slew repair inserted and timed without a wire. No sign-off run on it has ended: the first was stopped by the kernel for lack of memory after its timing groups, which read the same setup and hold figures; the second reported an equivalence miss (58 registers and outputs) that `signoff run --only equiv` on the same files did not repeat (runs/eco_rounds.rst), and was still running when this was written.
+
+The ECO's repair now gives back hold buffers that setup needs, where hold keeps its margin without them, and times the nets it changes with placement estimates under the extracted parasitics; on the first round's layout that repair reached its 10 ps setup margin at SS where the second round had stopped at +1.5 ps (repair step only, not routed). The run of the head's flow without ABC's buffers was routed (0 markers, 123 minutes beside other runs) and read setup at SS -1.5 ps, hold at FF +4.1 ps and no slew miss before its ECO (three corners in one session); its ECO was running when this was written (runs/floorplan_without_abc_buffers.rst).
+
 Other weaknesses that stay listed:
+
+- One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
+- The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
+- `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
 
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
@@ -61,12 +69,12 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route final` stop earlier); about three hours at eight threads |
-| `make signoff` | `make gds`, the whole `signoff run --record` into build/signoff/rpe (its figures go to runs/signoff.csv), then `make own-checks`, which also run after a sign-off FAIL; about an hour after the GDS |
+| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about six hours at eight threads, the ECO's router at twelve, of which detailed routing takes nearly two and each ECO round about an hour and a half |
+| `make signoff` | `make gds`, the whole `signoff run --record` into build/signoff/rpe (its figures go to runs/signoff.csv), then `make own-checks`, which also run after a sign-off FAIL; about an hour after the GDS (`SIGNOFF_JOBS`, 8 by default, sets sign-off's parallel jobs) |
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS and FF (one session per corner), netlist, SPEF per corner, the integration SDC per mode and corner, the bump map and the IR report with its maps (doc/handoff.rst); `make views-check` compares each view with the design it came from, and `make views-check-selftest` feeds each check a bad input |
-| `make eco` | the ECO stage on the routed database: extraction, repair, and routing of the changed nets with every other net's wires kept (its routing does not end clean yet, see above) |
+| `make eco` | the ECO stage on the routed database, in two rounds: extraction; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold, on the extracted parasitics with placement estimates for the nets it changes; then routing of the changed nets and the scan enable nets while every other net keeps its wires |
 | `make sweep` | every bench run for seeds 1 to 70 from one Verilator build, with a table of failing seeds |
 | `make ir-picture` | maps of sign-off's IR drop per rail (runs/ir_vdd.png and runs/ir_vss.png are copies from the run above) |
 | `make model` | the Murphi models (rumur) |
