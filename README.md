@@ -10,7 +10,7 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 ## Status
 
-Release 1.0. The block is **not signed off**: the release run, `make signoff` from a clean checkout of `37178a1` into a fresh build folder (runs/release_run.rst), ended SIGNOFF OPEN. Sign-off passed 25 checks, among them the bench, coverage, mutants, equivalence, gate simulation, crossings, IR drop, DRC, LVS, routing, hold in every mode and corner, and the SDC checks. Three stay open, each in signoff/pending with its figure and cause: setup at SS (-47.0 ps), port register skew at SS (57.6 ps against 45.5 ps) and slew on four pins at FF (0.3206 ns against 0.32 ns). The project's own outline check also fails on utilization (56.12% of the frozen core against 54% +-1), which is listed too.
+Release 1.0. The block is **not signed off**: the release run, `make signoff` from a clean checkout of `37178a1` into a fresh build folder (runs/release_run.rst), ended SIGNOFF OPEN. Sign-off passed 25 checks, among them the bench, coverage, mutants, equivalence, gate simulation, crossings, IR drop, DRC, LVS, routing, hold in every mode and corner, and the SDC checks. Three stay open, each in signoff/pending with its figure and cause: setup at SS (-47.0 ps), port register skew at SS (57.6 ps against 45.5 ps) and slew on four pins at FF (0.3206 ns against 0.32 ns). The project's own outline check also failed on utilization in that run (56.12% of the frozen core against 54% +-1); the floorplan now removes ABC's buffers, and the floorplan checks read 53.89% (see below).
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
@@ -38,7 +38,7 @@ The setup and slew misses of the release run come from one net: the fill unpacke
 
 After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed together with every scan enable net while every other net keeps its wires (the router had stopped twice on kept scan enable pins, DRT-1231).
 
-The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Its final layout reads, in the flow's one-corner sessions on the final SPEF: port register skew 40.8 ps at SS, 28.9 at TT and 24.2 at FF (all within 45.5 ps); setup at SS -4.5 ps on 6 endpoints (`axi_wready` into the AXI write data registers); hold at FF -1.4 ps on 4 endpoints (the spill packer's page close registers into the descriptor table macro); and 58 pins over the slew limit at every corner, all on one net (`net9059`, 0.473 ns) whose wire the ECO's rerouting lengthened. Sign-off on that layout (`signoff run --record` inside `make signoff`, build/signoff/rpe of that run) read the same figures: port register skew passes at every corner (40.8, 28.9 and 24.2 ps) and the clock pins' slew at TT is 55.0 ps, so the clocks item is closed; setup, hold at FF and slew stay open; its verdict was SIGNOFF FAIL only because the pending list still held a row for the clocks item, which nothing failed any more, and that row is now removed. Of the project's own checks on this run, ir-scaled and slvt-share passed and check-outline failed on utilization as before; the others had not ended when this was written. The README's target table below is still the release run's, apart from the rows that name the second closure run.
+The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Its final layout reads, in the flow's one-corner sessions on the final SPEF: port register skew 40.8 ps at SS, 28.9 at TT and 24.2 at FF (all within 45.5 ps); setup at SS -4.5 ps on 6 endpoints (`axi_wready` into the AXI write data registers); hold at FF -1.4 ps on 4 endpoints (the spill packer's page close registers into the descriptor table macro); and 58 pins over the slew limit at every corner, all on one net (`net9059`, 0.473 ns) whose wire the ECO's rerouting lengthened. Sign-off on that layout (`signoff run --record` inside `make signoff`, build/signoff/rpe of that run) read the same figures: port register skew passes at every corner (40.8, 28.9 and 24.2 ps) and the clock pins' slew at TT is 55.0 ps, so the clocks item is closed; setup, hold at FF and slew stay open; its verdict was SIGNOFF FAIL only because the pending list still held a row for the clocks item, which nothing failed any more, and that row is now removed. Of the project's own checks on this run, ir-scaled and slvt-share passed and check-outline failed on utilization as before; the others had not ended when this was written. The target table above is still the release run's, apart from the rows that name the second closure run or the floorplan without ABC's buffers.
 
 A second ECO round on that layout (`make -o build/rpe/eco.odb build/rpe/eco2.odb` at `23212e8`, runs/eco_rounds.rst) repaired on the first round's extracted parasitics and rerouted 847 nets, with 0 router markers. Its final layout reads no pin over slew, capacitance or fanout at any corner, and hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps, SS +25.8 ps), but setup at SS -9.4 ps on 9 endpoints, on a fill staging path through a buffer that the round's slew repair inserted and timed without a wire. No sign-off run on it has ended: the first was stopped by the kernel for lack of memory after its timing groups, which read the same setup and hold figures; the second reported an equivalence miss (58 registers and outputs) that `signoff run --only equiv` on the same files did not repeat (runs/eco_rounds.rst), and was still running when this was written.
 
@@ -49,7 +49,6 @@ Other weaknesses that stay listed:
 - One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
 - The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
-
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
 - The bench took 20.8 s of simulation in the release run, of the 40 s that sign-off allows.
