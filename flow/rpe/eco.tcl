@@ -13,8 +13,8 @@ source flow/lib/timing.tcl
 # second) and writes ECO_NAME.odb. The second round repairs what the first
 # round's rerouting changed, on parasitics extracted from the first round's
 # wires: there a rerouted net of 60 loads grew from 32.4 to 40.9 fF and broke
-# the slew limit, and hold and setup lost up to 14 ps against the figures the
-# first repair had left on the old parasitics.
+# the slew limit, and setup and hold at their worst lost 8.6 and 11.4 ps
+# against the figures the first repair had left on the old parasitics.
 set step $::env(ECO_STEP)
 set eco_from $::env(ECO_FROM)
 set eco_name $::env(ECO_NAME)
