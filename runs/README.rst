@@ -176,7 +176,7 @@ last commit before them.
        on one net
    * - second closure run, the ECO's second round
      - ``23212e8`` (ECO), ``d6e166d`` (final stage, sign-off)
-     - GDS; sign-off stopped for lack of memory after its timing groups, and a second run's equivalence miss was not repeated by ``--only equiv``
+     - GDS; two sign-off runs stopped for lack of memory before their end (electrical passed, slack open on setup at SS); the second's equivalence miss was not repeated by ``--only equiv``
      - -9.4 (flow's final timing; sign-off -9.4)
      - -0.03
      - +8.4 (TT +16.7)

@@ -166,3 +166,13 @@ setup repair (RSZ-0043), which does not change the function. The failing
 comparison is therefore not explained; it ran while the machine was short of
 memory. It is listed, and the next whole sign-off run will show whether it
 comes back.
+
+That second run was stopped by the kernel for lack of memory too, beside the
+next layout's ECO routing, before it had ended. By then ``electrical``,
+``parasitics``, ``corners``, ``power``, ``bench``, ``macros``, ``ir``,
+``lock``, ``design``, ``size``, ``structure``, ``placement``, ``lvs``,
+``crossings`` and ``grid`` had passed, ``slack`` was open on its pending row
+(setup at SS only) and ``equiv`` had failed as above; ``coverage``,
+``mutants``, ``gatesim``, ``rtl``, ``routing``, ``drc``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions`` and ``goals`` had not ended, so the port
+register skew of that layout was not read.

@@ -40,7 +40,7 @@ After the release, the flow with four rounds of port leaf delay was routed once 
 
 The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Its final layout reads, in the flow's one-corner sessions on the final SPEF: port register skew 40.8 ps at SS, 28.9 at TT and 24.2 at FF (all within 45.5 ps); setup at SS -4.5 ps on 6 endpoints (`axi_wready` into the AXI write data registers); hold at FF -1.4 ps on 4 endpoints (the spill packer's page close registers into the descriptor table macro); and 58 pins over the slew limit at every corner, all on one net (`net9059`, 0.473 ns) whose wire the ECO's rerouting lengthened. Sign-off on that layout (`signoff run --record` inside `make signoff`, build/signoff/rpe of that run) read the same figures: port register skew passes at every corner (40.8, 28.9 and 24.2 ps) and the clock pins' slew at TT is 55.0 ps, so the clocks item is closed; setup, hold at FF and slew stay open; its verdict was SIGNOFF FAIL only because the pending list still held a row for the clocks item, which nothing failed any more, and that row is now removed. Of the project's own checks on this run, ir-scaled and slvt-share passed and check-outline failed on utilization as before; the others had not ended when this was written. The target table above is still the release run's, apart from the rows that name the second closure run or the floorplan without ABC's buffers.
 
-A second ECO round on that layout (`make -o build/rpe/eco.odb build/rpe/eco2.odb` at `23212e8`, runs/eco_rounds.rst) repaired on the first round's extracted parasitics and rerouted 847 nets, with 0 router markers. Its final layout reads no pin over slew, capacitance or fanout at any corner, and hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps, SS +25.8 ps), but setup at SS -9.4 ps on 9 endpoints, on a fill staging path through a buffer that the round's slew repair inserted and timed without a wire. No sign-off run on it has ended: the first was stopped by the kernel for lack of memory after its timing groups, which read the same setup and hold figures; the second reported an equivalence miss (58 registers and outputs) that `signoff run --only equiv` on the same files did not repeat (runs/eco_rounds.rst), and was still running when this was written.
+A second ECO round on that layout (`make -o build/rpe/eco.odb build/rpe/eco2.odb` at `23212e8`, runs/eco_rounds.rst) repaired on the first round's extracted parasitics and rerouted 847 nets, with 0 router markers. Its final layout reads no pin over slew, capacitance or fanout at any corner, and hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps, SS +25.8 ps), but setup at SS -9.4 ps on 9 endpoints, on a fill staging path through a buffer that the round's slew repair inserted and timed without a wire. No sign-off run on it has ended: the first was stopped by the kernel for lack of memory after its timing groups, which read the same setup and hold figures; the second reported an equivalence miss (58 registers and outputs) that `signoff run --only equiv` on the same files did not repeat (runs/eco_rounds.rst), and was stopped the same way before it ended, with electrical (no slew miss), IR, power, bench and LVS passed and slack open on setup at SS only.
 
 The ECO's repair now gives back hold buffers that setup needs, where hold keeps its margin without them, and times the nets it changes with placement estimates under the extracted parasitics; on the first round's layout that repair reached its 10 ps setup margin at SS where the second round had stopped at +1.5 ps (repair step only, not routed). The run of the head's flow without ABC's buffers was routed (0 markers, 123 minutes beside other runs) and read setup at SS -1.5 ps, hold at FF +4.1 ps and no slew miss before its ECO (three corners in one session); its ECO was running when this was written (runs/floorplan_without_abc_buffers.rst).
 
