@@ -107,4 +107,18 @@ The ECO's first round at ``23f44cc`` stopped in its repair with EST-0104
 (eco_rounds.rst); before that error the session had read, after the clock step
 moved four fill unpacker registers one stage up the tree: setup SS -1.5 ps,
 hold SS +26.7 ps, TT +13.0 ps, FF +4.1 ps, no pin over slew (three corners in
-one session). The ECO at ``2984c1e`` was running when this was written.
+one session). The ECO at ``2984c1e`` then repaired it (three corners in one
+session, on the extracted parasitics with placement estimates for the nets
+it changed):
+
+.. code-block:: text
+
+   port registers hung one stage up the clock tree 4, late ones left 0
+   hold buffers on setup paths under the margin 0, removed 0
+   before: setup SS -1.5 ps, hold SS 26.7 ps, setup TT 137.1 ps, hold TT 13.0 ps, setup FF 191.4 ps, hold FF 4.1 ps, slew violations 0
+   repaired, on the old parasitics: setup SS 10.4 ps, hold SS 27.7 ps, setup TT 137.1 ps, hold TT 19.9 ps, setup FF 191.4 ps, hold FF 10.0 ps, slew violations 0
+   cells inserted 359, resized 2, Vt swapped 4, legalized 361
+   nets to reroute 1283, 565 of them for their shapes over new or moved cells
+
+Its routing (1,650 nets, 210 of them scan enable nets, with 78,667 nets
+keeping their wires) was running when this was written.
