@@ -191,7 +191,7 @@ last commit before them.
      - +9.9 (TT +17.0)
      - none
      - not routed
-     - 9,478.7 um2 cells at the floorplan, 53.89%; 78,336 cells after
+     - 9,478.7 um2 cells at the floorplan, 53.89%; 78,352 cells after
        global route; port skew 46.7 ps at SS (4 over), 37.0 at TT, 31.1 at FF
 
 Records:

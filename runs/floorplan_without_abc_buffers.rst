@@ -81,8 +81,8 @@ second closure run, so the times are not comparable with other runs.
      - none, 630,692 um
      - none, 660,164 um
    * - global route
-     - cells after legalization
-     - 78,336
+     - cells after the stage's last legalization
+     - 78,352
      - 81,869
    * - global route
      - clock pin slew

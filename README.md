@@ -22,7 +22,7 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 | fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch | met in the bench |
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 78,336 after global route with buffers, taps and the tree (83,439 in the release run) | over the plan at every depth |
+| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 78,352 after global route with buffers, taps and the tree (83,439 in the release run) | over the plan at every depth |
 | timing, both modes, SS and FF, 5% OCV | slack >= 0 | second closure run after the ECO's second round (flow's final timing, one session a corner on the final SPEF; sign-off's timing groups read the same): func setup SS -9.4 ps (9 endpoints, fill staging tail pointer into its read-ahead registers), hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps); shift setup SS +620.1 ps. After the first round: setup SS -4.5 ps, hold FF -1.4 ps. Release run: setup SS -47.0 ps, hold FF +1.3 ps | **open** |
 | port register skew | 5% of the period (45.5 ps) | second closure run (sign-off): 40.8 ps at SS, 28.9 ps at TT, 24.2 ps at FF, none of 2,057 over. Release run: 57.6 ps at SS | met in the second closure run |
 | slew | 0.32 ns | second closure run after the ECO's second round (flow's final timing): no pin over slew, capacitance or fanout at any corner in either mode. After the first round: 58 pins over, worst 0.473 ns, all on `net9059`. Release run: 4 pins at 0.3206 ns at FF | met in the flow's final timing; no sign-off run on that layout has ended |
