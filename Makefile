@@ -112,8 +112,9 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # Port register clocks, slew, setup and hold repaired on the routed database,
 # rerouting the nets it changes: extraction, repair and routing each in a
 # session of their own. A second round repairs the first round's result on
-# parasitics extracted from its new wires. The final stage starts from it.
-eco: $(BUILD)/eco2.odb
+# parasitics extracted from its new wires, and Vt swaps on the second round's
+# wires follow. The final stage starts from them.
+eco: $(BUILD)/vt_swap.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
 # few thousand nets, so it gets more threads, pinned like the rest. The first
@@ -144,12 +145,25 @@ endef
 $(eval $(call eco_round,eco,route))
 $(eval $(call eco_round,eco2,eco))
 
+# Vt swaps on the second round's result, timed on parasitics extracted from
+# its wires, for the setup and hold misses that its rerouting left. A swap
+# keeps every wire, so nothing is rerouted.
+$(BUILD)/vt_swap.hash: $(BUILD)/eco2.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco2.odb flow/rpe/eco.tcl flow/rpe/vt_swap.tcl $(STAGE_SCRIPTS) $(KIT)
+
+$(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.hash
+	ECO_STEP=extract ECO_FROM=eco2 ECO_NAME=vt_swap $(OPENROAD) -log $(BUILD)/vt_swap_extract.log flow/rpe/eco.tcl \
+		> /dev/null || { tail -20 $(BUILD)/vt_swap_extract.log; exit 1; }
+	VT_SWAP_FROM=eco2 $(OPENROAD) -log $(BUILD)/vt_swap.log flow/rpe/vt_swap.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/vt_swap.log; exit 1; }
+	cat $(BUILD)/vt_swap.rpt
+
 # filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
 # for each mode and corner
 final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
-$(BUILD)/final.hash: $(BUILD)/eco2.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco2.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
+$(BUILD)/final.hash: $(BUILD)/vt_swap.odb FORCE
+	@$(STAMP) $@ $(BUILD)/vt_swap.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
