@@ -147,7 +147,24 @@ proc connect_chain {block chain flops} {
     }
     set input [[$driver getInst] findITerm A]
     if {$input eq "NULL"} {
-        [$block findBTerm "scan_out\[$chain\]"] connect $net
+        # The port has no buffer of its own: the synthesized netlist drives it
+        # from a constant, and buffer_ports leaves such a port alone. Once
+        # synthesis's buffers are gone, the chain's last flop also drives
+        # logic, so the port gets a buffer next to that flop, as a port buffer
+        # would be, and the constant's cell goes.
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] scan_out_buffer_$chain]
+        set port_side [odb::dbNet_create $block scan_out_buffered_$chain]
+        $bterm connect $port_side
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_side
+        set last [lindex $flops end]
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        if {[llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 0} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $port_net
+        }
         return
     }
     set tie_net [$input getNet]
