@@ -4,17 +4,17 @@ Pitohui-RPE is the record paging engine of one shader-engine cluster of a deskto
 
 ![routed rpe block](runs/layout.png)
 
-The routed layout of the second closure run (`make picture` at `225cc0a`, after the ECO): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
+The routed layout of the third closure run (`make picture` at `fcf0852`, after both ECO rounds and the Vt swap stage): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
 
 The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc/interface.rst), the integration notes, the review table and the Murphi models. runs/ keeps the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-Release 1.0. The block is **not signed off**: the release run, `make signoff` from a clean checkout of `37178a1` into a fresh build folder (runs/release_run.rst), ended SIGNOFF OPEN. Sign-off passed 25 checks, among them the bench, coverage, mutants, equivalence, gate simulation, crossings, IR drop, DRC, LVS, routing, hold in every mode and corner, and the SDC checks. Three stay open, each in signoff/pending with its figure and cause: setup at SS (-47.0 ps), port register skew at SS (57.6 ps against 45.5 ps) and slew on four pins at FF (0.3206 ns against 0.32 ns). The project's own outline check also failed on utilization in that run (56.12% of the frozen core against 54% +-1); the floorplan now removes ABC's buffers, and the floorplan checks read 53.89% (see below).
+Release 1.0. The block is **not signed off**. The latest whole run, the third closure run (runs/third_closure_run.rst), was `make signoff` at `fcf0852` in a build folder whose stages through detailed routing had been built earlier from the same stage inputs: the floorplan without ABC's buffers, both ECO rounds and the Vt swap stage, the final stage and the whole sign-off. It ended SIGNOFF FAIL with 26 checks passed and two failed. Electrical failed on `port_buffers` alone: the eight `scan_out` ports meet their chains' last flops, whose outputs also drive functional logic, with no buffer between, since ABC's buffers that had stood there are now removed at the floorplan. Slack failed only on its pending row, under which nothing failed any more: every slack item passed, setup at SS +3.0 ps and hold at FF +9.0 ps, and port register skew (36.8 ps at SS), slew, IR drop, DRC, LVS, equivalence, gate simulation, the bench, coverage and mutants all passed. `483664e` gives each such `scan_out` port a buffer of its own at the scan stitch and removes the pending row. That changes placement, so every stage from the floorplan on must run again; no layout with it has been routed or signed off yet, so the item stays open until a run shows it.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
-Figures: bench, coverage and mutants, layout, timing, IR and power from the release run's sign-off (`signoff run --record` at `dda964c` on the layout built from `37178a1`, runs/signoff.csv); the 1.25 x IR figures, SLVT share and outline from `make own-checks` in the same run. The commits after `37178a1` change the final stage's net naming, the sign-off configuration, the pending list, the global-route stage's balancing of the port registers' clocks, the flow's skew reports, the ECO stage (which the final stage now starts from) and documents. The flow at `225cc0a` was taken from the clock tree through sign-off in the second closure run (runs/second_closure_run.rst), and its layout through a second ECO round at `23212e8` (runs/eco_rounds.rst); the paragraphs below and the rows that name them give their figures. The flow at the head of main differs from both in its floorplan (ABC's buffers removed) and in its ECO repair (hold buffers given back to setup, placement estimates for the nets it changes): it was run to global route (runs/floorplan_without_abc_buffers.rst), and no layout of it has been signed off yet.
+Figures: from the third closure run's sign-off (`signoff run --record` at `fcf0852`, runs/signoff.csv) and the project's own checks that `make signoff` ran after it, unless a row names another run. The release run (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the third closure run are described below the table. The commits after `fcf0852` change the scan stitch, the pending list and documents.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -22,17 +22,17 @@ Figures: bench, coverage and mutants, layout, timing, IR and power from the rele
 | fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch | met in the bench |
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 78,352 after global route with buffers, taps and the tree (83,439 in the release run) | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | second closure run after the ECO's second round (flow's final timing, one session a corner on the final SPEF; sign-off's timing groups read the same): func setup SS -9.4 ps (9 endpoints, fill staging tail pointer into its read-ahead registers), hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps); shift setup SS +620.1 ps. After the first round: setup SS -4.5 ps, hold FF -1.4 ps. Release run: setup SS -47.0 ps, hold FF +1.3 ps | **open** |
-| port register skew | 5% of the period (45.5 ps) | second closure run (sign-off): 40.8 ps at SS, 28.9 ps at TT, 24.2 ps at FF, none of 2,057 over. Release run: 57.6 ps at SS | met in the second closure run |
-| slew | 0.32 ns | second closure run after the ECO's second round (flow's final timing): no pin over slew, capacitance or fanout at any corner in either mode. After the first round: 58 pins over, worst 0.473 ns, all on `net9059`. Release run: 4 pins at 0.3206 ns at FF | met in the flow's final timing; no sign-off run on that layout has ended |
-| clock pin slew | 60 ps at TT | 55.0 ps in the second closure run (40.2 ps in the release run) | met |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.97 mV (2.22%), VSS 12.45 mV (1.98%) (`make ir-scaled` on sign-off's 11.18 and 9.96 mV at 1.0 x) | met |
-| SLVT share | at most 35% of cells | 4.4% of 83,439 cells (`make slvt-share`) | met |
-| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-floorplan` on the run to global route; 56.12% with them, as in the release run) | met at the floorplan; no signed-off layout of it yet |
-| power | peak about 55 mW | 52.3 mW on the workload at SS, 31.5 mW of it in the ten macros | recorded |
-| coverage | 90% of lines and branches | 99.74% lines, 99.48% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control; six survivors that no legal input can show, each argued in runs/mutants.rst | met |
+| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 79,452 in the third closure run's final netlist with buffers, tie cells and the tree (83,439 in the release run) | over the plan at every depth |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | third closure run (sign-off): func setup SS +3.0 ps, TT +136.2 ps, FF +191.6 ps; hold SS +27.1 ps, TT +20.1 ps, FF +9.0 ps; shift setup SS +529.8 ps, hold FF +9.0 ps. Second closure run after the ECO's second round: setup SS -9.4 ps. Release run: setup SS -47.0 ps | met in the third closure run |
+| port register skew | 5% of the period (45.5 ps) | third closure run (sign-off): 36.8 ps at SS, 26.2 ps at TT, 20.3 ps at FF, none of 2,057 over; pclk 8.1 ps at SS. Release run: 57.6 ps at SS | met |
+| slew | 0.32 ns | third closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2947 ns at SS. Release run: 4 pins at 0.3206 ns at FF | met |
+| clock pin slew | 60 ps at TT | 39.4 ps in the third closure run (55.0 ps in the second, 40.2 ps in the release run) | met |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.37 mV (1.81%) (`make ir-scaled` on sign-off's 11.01 and 9.10 mV at 1.0 x, third closure run) | met |
+| SLVT share | at most 35% of cells | 3.9% of 79,452 cells (`make slvt-share`, third closure run) | met |
+| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-outline` in the third closure run; 56.12% with them, as in the release run) | met |
+| power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (third closure run) | recorded |
+| coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (third closure run) | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% in the third closure run); six survivors that no legal input can show, each argued in runs/mutants.rst | met |
 
 The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
 
@@ -42,16 +42,18 @@ The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` 
 
 A second ECO round on that layout (`make -o build/rpe/eco.odb build/rpe/eco2.odb` at `23212e8`, runs/eco_rounds.rst) repaired on the first round's extracted parasitics and rerouted 847 nets, with 0 router markers. Its final layout reads no pin over slew, capacitance or fanout at any corner, and hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps, SS +25.8 ps), but setup at SS -9.4 ps on 9 endpoints, on a fill staging path through a buffer that the round's slew repair inserted and timed without a wire. No sign-off run on it has ended: the first was stopped by the kernel for lack of memory after its timing groups, which read the same setup and hold figures; the second reported an equivalence miss (58 registers and outputs) that `signoff run --only equiv` on the same files did not repeat (runs/eco_rounds.rst), and was stopped the same way before it ended, with electrical (no slew miss), IR, power, bench and LVS passed and slack open on setup at SS only.
 
-The ECO's repair now gives back hold buffers that setup needs, where hold keeps its margin without them, and times the nets it changes with placement estimates under the extracted parasitics; on the first round's layout that repair reached its 10 ps setup margin at SS where the second round had stopped at +1.5 ps (repair step only, not routed). The run of the head's flow without ABC's buffers was routed (0 markers, 123 minutes beside other runs) and read setup at SS -1.5 ps, hold at FF +4.1 ps and no slew miss before its ECO (three corners in one session); its ECO was running when this was written (runs/floorplan_without_abc_buffers.rst).
+The ECO's repair now gives back hold buffers that setup needs, where hold keeps its margin without them, and times the nets it changes with placement estimates under the extracted parasitics. The third closure run (runs/third_closure_run.rst) took the layout without ABC's buffers through both rounds: the first repaired setup at SS from -1.5 to +10.4 ps and its rerouted result read -1.2 ps, the second repaired that to +10.9 ps and its result read +3.0 ps, with hold at FF +9.0 ps and no slew miss. Each round loses most of its margin to its own rerouting, and not only on the nets it reroutes: a resize on one load of a 31-load net had the session drop the net's extracted parasitics for a placement estimate 4.1 fF lighter, so the repair read +17.2 ps on a path it never changed, which the routed layout gave back at -1.2 ps. The Vt swap stage after the second round (`fcf0852`) closes what is left with Vt swaps timed on the extracted parasitics, which change no wire; on the first round's result one swap took setup at SS from -1.2 to +8.2 ps, and on the second round's result it had nothing to do. Its final layout passed every sign-off check but `port_buffers` and the stale pending row (see Status).
 
 Other weaknesses that stay listed:
 
 - One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
 - The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
+- The ECO's repair times the nets it changes by placement estimates, which read lighter than their routed wires, so its 10 ps margin is largely spent by its own rerouting (runs/third_closure_run.rst); the Vt swap stage stands behind it, but a miss that no Vt swap can close would stay after the second round.
+- A whole run from synthesis to sign-off takes about eight hours at the commands' thread counts (detailed routing about two, each ECO round 70 to 90 minutes, sign-off about 50 minutes), so `make signoff` on a clean checkout does not fit in one working session; the third closure run reused earlier stages built from the same inputs.
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
-- The bench took 20.8 s of simulation in the release run, of the 40 s that sign-off allows.
+- The bench took 20.4 s of simulation in the third closure run, of the 40 s that sign-off allows.
 - The hand-off views' Liberty models miss the flat clock-to-output timing of 7 ports by up to 4.65 ps at SS, against the check's 2 ps tolerance, since the model leaves out the wire from the output buffer to the pin (`make views-check`, doc/handoff.rst).
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
 - `make ci` took 43 minutes on a clean checkout of `dda964c` with an empty HOME, on a machine shared with the release run's own checks and views, against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
@@ -73,7 +75,7 @@ Outside CI:
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS and FF (one session per corner), netlist, SPEF per corner, the integration SDC per mode and corner, the bump map and the IR report with its maps (doc/handoff.rst); `make views-check` compares each view with the design it came from, and `make views-check-selftest` feeds each check a bad input |
-| `make eco` | the ECO stage on the routed database, in two rounds: extraction; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold, on the extracted parasitics with placement estimates for the nets it changes; then routing of the changed nets and the scan enable nets while every other net keeps its wires |
+| `make eco` | the ECO stage on the routed database, in two rounds: extraction; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold, on the extracted parasitics with placement estimates for the nets it changes; then routing of the changed nets and the scan enable nets while every other net keeps its wires; then Vt swaps on the second round's extracted parasitics for the setup misses at SS (to a faster Vt) and hold misses at TT and FF (to a slower one) that its rerouting left, which keep every wire |
 | `make sweep` | every bench run for seeds 1 to 70 from one Verilator build, with a table of failing seeds |
 | `make ir-picture` | maps of sign-off's IR drop per rail (runs/ir_vdd.png and runs/ir_vss.png are copies from the run above) |
 | `make model` | the Murphi models (rumur) |
