@@ -185,7 +185,7 @@ last commit before them.
      - no pin over slew, capacitance or fanout; port skew not read (no sign-off clocks group ended)
    * - floorplan without ABC's buffers
      - working tree after ``23212e8``, the floorplan of ``1c92361``
-     - global route (detailed route running at ``0d4e72c``)
+     - global route; detailed route at ``0d4e72c`` (0 router markers), continued in the next row
      - +0.1 (one corner a session)
      - 0.0
      - +9.9 (TT +17.0)
@@ -193,6 +193,15 @@ last commit before them.
      - not routed
      - 9,478.7 um2 cells at the floorplan, 53.89%; 78,352 cells after
        global route; port skew 46.7 ps at SS (4 over), 37.0 at TT, 31.1 at FF
+   * - third closure run: the layout without ABC's buffers, both ECO rounds, the Vt swap stage
+     - ``aed98ca`` (ECO rounds), ``fcf0852`` (Vt swap, final stage, sign-off); earlier stages as in the row above and ``0d4e72c`` (detailed route)
+     - GDS, sign-off (SIGNOFF FAIL: ``port_buffers`` on the eight ``scan_out`` ports, and the slack check's stale pending row)
+     - +3.0 (sign-off); -1.2 after the first ECO round, -1.5 routed before the ECO
+     - 0.0
+     - +9.0 (TT +20.1)
+     - none
+     - 0 router markers after detailed route and after each ECO round's routing; 0 DRC violations
+     - port skew 36.8 ps at SS, 26.2 at TT, 20.3 at FF; no pin over slew; 79,452 cells; 502,008 um of wire
 
 Records:
 
@@ -213,3 +222,5 @@ Records:
   estimates in the ECO's repair (eco_rounds.rst).
 * The floorplan without ABC's buffers, to global route
   (floorplan_without_abc_buffers.rst).
+* The third closure run: that layout through both ECO rounds, the Vt swap
+  stage and a whole sign-off (third_closure_run.rst).

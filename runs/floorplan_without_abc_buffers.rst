@@ -120,5 +120,6 @@ it changed):
    cells inserted 359, resized 2, Vt swapped 4, legalized 361
    nets to reroute 1283, 565 of them for their shapes over new or moved cells
 
-Its routing (1,650 nets, 210 of them scan enable nets, with 78,667 nets
-keeping their wires) was running when this was written.
+That try's routing was stopped before it ended. The ECO's rounds, the Vt swap
+stage and a whole sign-off of this layout followed in the third closure run
+(third_closure_run.rst).

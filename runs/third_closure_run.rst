@@ -81,8 +81,15 @@ endpoint to +12.3 ps) with hold unchanged (TT +15.5 ps, FF +3.7 ps); a
 one-corner session of the probe's database on the same parasitics read the
 same +8.2 ps at SS and +3.7 ps at FF.
 
-In the run, the stage read the second round's result as met and swapped
-nothing:
+Its hold pass (slower Vt for hold at TT or FF) met no miss in the run. A
+probe ran the stage on the second round's result with its targets raised to
+5 ps for setup and 15 ps for hold and at most 30 steps a pass: the setup pass
+swapped ``place13305`` to SLVT (setup at SS +3.0 to +10.5 ps), and the hold
+pass swapped ``place13683`` from LVT to RVT (``wd_in[7]`` of the descriptor
+table at FF +10.0 to +14.9 ps) and set aside 29 scan input endpoints under
+15 ps, each fed straight from the previous flop's output with no cell to
+swap; worst hold stayed +20.1 ps at TT and +9.0 ps at FF. In the run, the
+stage read the second round's result as met and swapped nothing:
 
 .. code-block:: text
 
@@ -244,8 +251,39 @@ Worst hold path, func FF (ns)::
                           0.0066    0.2101   library hold time
                                     0.0090   slack (MET)
 
-The port register skew per interface is in the table above (clk: the west
-and east interfaces, 2,057 port registers; pclk: the APB interface, 85).
+Port register clock arrivals per interface on the final layout, one session
+a corner on the final SPEF with the flow's ``report_port_skew`` (a script run
+by hand on that database, not a make target); the worst distance from the
+clock's mean arrival over all its registers is the figure that sign-off
+judges, and it read the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - west (1,383 registers), min / mean / max (ps)
+     - east (675), min / mean / max (ps)
+     - clk mean arrival, worst distance (bar 45.5 ps)
+     - north (APB, 85), worst distance from pclk's mean (bar 250 ps)
+   * - SS
+     - 310.3 / 335.9 / 362.6
+     - 311.8 / 328.1 / 357.2
+     - 325.8, 36.8
+     - 8.1
+   * - TT
+     - 229.1 / 246.0 / 265.4
+     - 230.0 / 240.3 / 260.4
+     - 239.2, 26.2
+     - 4.8
+   * - FF
+     - 183.1 / 195.4 / 210.7
+     - 183.3 / 190.7 / 205.7
+     - 190.3, 20.3
+     - 3.4
+
+The Vt swap stage's session on the second round's extracted parasitics had
+read the same worst figures as sign-off: setup at SS +3.0 ps, hold at TT
++20.1 ps and at FF +9.0 ps.
 
 Also read there: clock pin slew 39.4 ps at TT (limit 60); static IR drop
 11.01 mV on VDD (1.75%); power 51.2 mW on the workload at SS, 31.5 mW of it
