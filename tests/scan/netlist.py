@@ -231,8 +231,14 @@ class Connectivity:
         root = net
         while root in self.alias:
             root = self.alias[root]
+        # Each bit on the way points at the root. (Python assigns a tuple's
+        # targets left to right, so `net, alias[net] = alias[net], root` wrote
+        # the root to the next bit, and to the root itself, a self-loop that
+        # the first loop above then never left.)
         while net != root:
-            net, self.alias[net] = self.alias[net], root
+            parent = self.alias[net]
+            self.alias[net] = root
+            net = parent
         return root
 
     def merge(self, first, second):
