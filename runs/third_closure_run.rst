@@ -295,4 +295,17 @@ and mutants (86.7%, 90.0% in control) passed; 79,452 placed cells,
 The project's own checks, run by ``make signoff`` after it:
 ``ir-scaled`` passed (VDD 13.76 mV, 2.18%, and VSS 11.37 mV, 1.81%, at
 1.25 times peak, against 18.9 mV), ``slvt-share`` passed (3.9%),
-``check-outline`` passed (53.89% at the floorplan). OWN_CHECKS_REST
+``check-outline`` passed (53.89% at the floorplan), ``clock-tree`` gave its
+figures (clk insertion 312.7 to 418.1 ps over 12,842 flops at SS, worst
+clock pin slew 45.9 ps at SS on a register), and ``xcheck`` passed in all
+five cases. ``scan-sim`` did not end: its netlist check ran for 30 minutes in
+building the netlist's connectivity and was stopped. The cause was in the
+check: its lookup of ``assign`` aliases compressed paths into a self-loop,
+and this netlist has 25 assigns to ports (``axi_araddr[0]``, ...,
+``scan_out[0]`` to ``[7]``), which the netlists that it had passed before did
+not. ``e435b48`` fixes the lookup, and ``make scan-sim`` on the same final
+netlist then passed: every chain shifts, 13,142 flops on eight chains (four
+of 1,835 and three of 1,834 on clk, 300 on pclk), with length and polarity
+measured as traced.
+``make scan-sim-selftest`` with the fixed lookup then failed each of its
+four broken copies of that netlist with the expected message.
