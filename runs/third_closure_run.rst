@@ -6,7 +6,7 @@ The flow with the floorplan that removes ABC's buffers
 (floorplan_without_abc_buffers.rst), taken from its routed database through
 both ECO rounds, the Vt swap stage, the final stage and a whole sign-off run,
 by ``make signoff`` in one build folder. Synthesis through detailed routing
-ran there in earlier sessions, at the commits named in that record, with the
+ran there earlier, at the commits named in that record, with the
 same stage inputs as at ``fcf0852``; make reused them by their hashes.
 
 ECO rounds
@@ -252,8 +252,8 @@ Worst hold path, func FF (ns)::
                                     0.0090   slack (MET)
 
 Port register clock arrivals per interface on the final layout, one session
-a corner on the final SPEF with the flow's ``report_port_skew`` (a script run
-by hand on that database, not a make target); the worst distance from the
+a corner on the final SPEF with the flow's ``report_port_skew`` (a script
+outside make on that database); the worst distance from the
 clock's mean arrival over all its registers is the figure that sign-off
 judges, and it read the same:
 
