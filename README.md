@@ -10,7 +10,7 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 ## Status
 
-Release 1.0. The block is **not signed off**. The latest whole run, the third closure run (runs/third_closure_run.rst), was `make signoff` at `fcf0852` in a build folder whose stages through detailed routing had been built earlier from the same stage inputs: the floorplan without ABC's buffers, both ECO rounds and the Vt swap stage, the final stage and the whole sign-off. It ended SIGNOFF FAIL with 26 checks passed and two failed. Electrical failed on `port_buffers` alone: the eight `scan_out` ports meet their chains' last flops, whose outputs also drive functional logic, with no buffer between, since ABC's buffers that had stood there are now removed at the floorplan. Slack failed only on its pending row, under which nothing failed any more: every slack item passed, setup at SS +3.0 ps and hold at FF +9.0 ps, and port register skew (36.8 ps at SS), slew, IR drop, DRC, LVS, equivalence, gate simulation, the bench, coverage and mutants all passed. `483664e` gives each such `scan_out` port a buffer of its own at the scan stitch and removes the pending row. That changes placement, so every stage from the floorplan on must run again; no layout with it has been routed or signed off yet, so the item stays open until a run shows it. Of the project's own checks that `make signoff` ran after sign-off, `ir-scaled`, `slvt-share`, `check-outline`, `clock-tree` and `xcheck` passed; `scan-sim` did not end, since its own netlist check looped on the netlist's assigns to ports, and after the fix of that lookup (`e435b48`) `make scan-sim` passed on the same netlist.
+Release 1.0. The block is **not signed off**. The latest whole run, the third closure run (runs/third_closure_run.rst), was `make signoff` at `fcf0852` in a build folder whose stages through the ECO's second round had been built earlier from the same stage inputs (detailed routing at `0d4e72c`, the ECO rounds at `aed98ca`): the floorplan without ABC's buffers, both ECO rounds, the Vt swap stage, the final stage and the whole sign-off. It ended SIGNOFF FAIL with 26 checks passed and two failed. Electrical failed on `port_buffers` alone: the eight `scan_out` ports meet their chains' last flops, whose outputs also drive functional logic, with no buffer between, since ABC's buffers that had stood there are now removed at the floorplan. Slack failed only on its pending row, under which nothing failed any more: every slack item passed, setup at SS +3.0 ps and hold at FF +9.0 ps, and port register skew (36.8 ps at SS), slew, IR drop, DRC, LVS, equivalence, gate simulation, the bench, coverage and mutants all passed. `483664e` gives each such `scan_out` port a buffer of its own at the scan stitch and removes the pending row. That changes placement, so every stage from the floorplan on must run again; no layout with it has been routed or signed off yet, so the item stays open until a run shows it. Of the project's own checks that `make signoff` ran after sign-off, `ir-scaled`, `slvt-share`, `check-outline`, `clock-tree` and `xcheck` passed; `scan-sim` did not end, since its own netlist check looped on the netlist's assigns to ports, and after the fix of that lookup (`e435b48`) `make scan-sim` passed on the same netlist.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
