@@ -113,15 +113,20 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 # rerouting the nets it changes: extraction, repair and routing each in a
 # session of their own. A second round repairs the first round's result on
 # parasitics extracted from its new wires, and Vt swaps on the second round's
-# wires follow. The final stage starts from them.
+# wires follow. A round whose starting layout already meets setup, hold and
+# the slew and capacitance limits by 1 ps, with no port register late,
+# repairs and reroutes nothing and keeps that layout. The final stage starts
+# from the Vt swaps' result.
 eco: $(BUILD)/vt_swap.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
-# few thousand nets, so it gets more threads, pinned like the rest. The first
-# try keeps the wires of every net that the repair left alone, the scan enable
-# nets aside. Should it stop on a kept net's pin that it finds no access point
-# for (DRT-1231), the second routes every net again from fresh global routes.
-ECO_ROUTE_THREADS := 12
+# few thousand nets, so it gets more threads, pinned like the rest: 14 of the
+# machine's 15 cores (at 12, the first sweep of the third closure run's second
+# round kept 10.5 cores busy on average over 26 minutes). The first try keeps
+# the wires of every net that the repair left alone, the scan enable nets
+# aside. Should it stop on a kept net's pin that it finds no access point for
+# (DRT-1231), the second routes every net again from fresh global routes.
+ECO_ROUTE_THREADS := 14
 
 # $(1): the round's database, $(2): the database it starts from
 define eco_round

@@ -293,142 +293,180 @@ if {$step eq "repair"} {
     set before [eco_figures]
     puts "before: $before"
 
-    # slew
-    repair_design -slew_margin 20
-
-    # setup, by sizing and Vt swap. Buffer removal crashes the resizer on a
-    # routed database (stitchTrees). The margin leaves room for the new wires
-    # of the nets that the step reroutes, which these parasitics don't hold;
-    # at 5 ps the four-round layout was repaired to +5.8 ps.
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -max_utilization 70
-
-    # hold at TT and FF
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70 -max_buffer_percent 10
-    set repaired [eco_figures]
-    puts "repaired, on the old parasitics: $repaired"
-
-    # legalize new and resized cells, with every other cell held in place
+    # A round whose layout already meets what it repairs, by met_margin or
+    # more, repairs nothing: setup and hold at every corner of this session
+    # on the extracted parasitics, no slew or capacitance limit broken, no
+    # port register clock moved or left late and no hold buffer removed. Its
+    # route step then finds no net without wires and keeps the database as it
+    # is. On the third closure run, the second round's extraction matched
+    # sign-off's worst setup slack to 0.1 ps, so a margin of 1 ps covers the
+    # difference between the two extractions.
+    set met_margin 1.0
+    set unmet {}
+    foreach corner $eco_corners {
+        foreach {check min_max} {setup max hold min} {
+            set slack [worst_slack $corner $min_max]
+            if {$slack < $met_margin} {
+                lappend unmet "$check $corner $slack ps"
+            }
+        }
+    }
+    foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+        if {$count} {
+            lappend unmet "$count $limit violations"
+        }
+    }
+    if {[llength $clock_moves] || [llength $clock_left]} {
+        lappend unmet "port register clocks late"
+    }
+    if {[llength $recovered]} {
+        lappend unmet "hold buffers removed"
+    }
     set moving {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $old_places $name] && [dict get $old_places $name] eq [footprint $inst]} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            lappend moving $inst
-        }
-    }
-    detailed_placement
-    dict for {name status} $old_status {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            $inst setPlacementStatus $status
-        }
-    }
-    check_placement -verbose -report_file_name $build_dir/${eco_name}_check.rpt
-
-    # Wires go from nets whose pins changed or whose cells moved.
     set touched [dict create]
-    foreach inst $moving {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-            dict set touched $name 1
-        }
-    }
-    # A net that keeps its wires stands as an obstruction when the changed
-    # nets are routed, so one whose M1 or M2 shapes cross a new or moved cell
-    # would leave the router shorts it cannot remove (513 of 808 such cells
-    # lay under 594 nets in the first trial). Those nets are rerouted too.
-    set bin [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-    set cell_boxes [dict create]
-    foreach inst $moving {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-                dict lappend cell_boxes "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set segment [odb::dbWirePathShape]
     set covering 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set hit 0
-        $paths begin $wire
-        while {!$hit && [$paths getNextPath $path]} {
-            while {!$hit && [$paths getNextShape $segment]} {
-                set shape [$segment cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set layer [[$via getBottomLayer] getRoutingLevel]
-                } else {
-                    set layer [[$shape getTechLayer] getRoutingLevel]
+    set repaired $before
+    set inserted 0
+    set resized 0
+    set swapped 0
+    if {![llength $unmet]} {
+        puts "ECO: met by $met_margin ps or more at the start, nothing repaired"
+    } else {
+        puts "ECO: to repair: [join $unmet {, }]"
+        # slew
+        repair_design -slew_margin 20
+
+        # setup, by sizing and Vt swap. Buffer removal crashes the resizer on a
+        # routed database (stitchTrees). The margin leaves room for the new wires
+        # of the nets that the step reroutes, which these parasitics don't hold;
+        # at 5 ps the four-round layout was repaired to +5.8 ps.
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -max_utilization 70
+
+        # hold at TT and FF
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70 -max_buffer_percent 10
+        set repaired [eco_figures]
+        puts "repaired, on the old parasitics: $repaired"
+
+        # legalize new and resized cells, with every other cell held in place
+        set moving {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $old_places $name] && [dict get $old_places $name] eq [footprint $inst]} {
+                $inst setPlacementStatus LOCKED
+            } else {
+                lappend moving $inst
+            }
+        }
+        detailed_placement
+        dict for {name status} $old_status {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                $inst setPlacementStatus $status
+            }
+        }
+        check_placement -verbose -report_file_name $build_dir/${eco_name}_check.rpt
+
+        # Wires go from nets whose pins changed or whose cells moved.
+        set touched [dict create]
+        foreach inst $moving {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] 1
                 }
-                if {$layer > 2} continue
-                set x1 [$shape xMin]
-                set y1 [$shape yMin]
-                set x2 [$shape xMax]
-                set y2 [$shape yMax]
-                for {set x [expr {$x1 / $bin}]} {!$hit && $x <= $x2 / $bin} {incr x} {
-                    for {set y [expr {$y1 / $bin}]} {!$hit && $y <= $y2 / $bin} {incr y} {
-                        if {![dict exists $cell_boxes "$x $y"]} continue
-                        foreach box [dict get $cell_boxes "$x $y"] {
-                            lassign $box bx1 by1 bx2 by2
-                            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
-                                set hit 1
-                                break
+            }
+        }
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set name [$net getName]
+            if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+                dict set touched $name 1
+            }
+        }
+        # A net that keeps its wires stands as an obstruction when the changed
+        # nets are routed, so one whose M1 or M2 shapes cross a new or moved cell
+        # would leave the router shorts it cannot remove (513 of 808 such cells
+        # lay under 594 nets in the first trial). Those nets are rerouted too.
+        set bin [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+        set cell_boxes [dict create]
+        foreach inst $moving {
+            set box [$inst getBBox]
+            for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+                for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                    dict lappend cell_boxes "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set segment [odb::dbWirePathShape]
+        set covering 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            set hit 0
+            $paths begin $wire
+            while {!$hit && [$paths getNextPath $path]} {
+                while {!$hit && [$paths getNextShape $segment]} {
+                    set shape [$segment cget -shape]
+                    if {[$shape isVia]} {
+                        set via [$shape getTechVia]
+                        if {$via eq "NULL"} {
+                            set via [$shape getVia]
+                        }
+                        set layer [[$via getBottomLayer] getRoutingLevel]
+                    } else {
+                        set layer [[$shape getTechLayer] getRoutingLevel]
+                    }
+                    if {$layer > 2} continue
+                    set x1 [$shape xMin]
+                    set y1 [$shape yMin]
+                    set x2 [$shape xMax]
+                    set y2 [$shape yMax]
+                    for {set x [expr {$x1 / $bin}]} {!$hit && $x <= $x2 / $bin} {incr x} {
+                        for {set y [expr {$y1 / $bin}]} {!$hit && $y <= $y2 / $bin} {incr y} {
+                            if {![dict exists $cell_boxes "$x $y"]} continue
+                            foreach box [dict get $cell_boxes "$x $y"] {
+                                lassign $box bx1 by1 bx2 by2
+                                if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                                    set hit 1
+                                    break
+                                }
                             }
                         }
                     }
                 }
             }
+            if {$hit} {
+                dict set touched [$net getName] 1
+                incr covering
+            }
         }
-        if {$hit} {
-            dict set touched [$net getName] 1
-            incr covering
-        }
-    }
-    puts "nets over new or moved cells: $covering"
+        puts "nets over new or moved cells: $covering"
 
-    foreach name [dict keys $touched] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        foreach name [dict keys $touched] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
-    }
 
-    set inserted 0
-    set resized 0
-    set swapped 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $old_masters $name]} {
-            incr inserted
-        } elseif {[lindex [dict get $old_places $name] 0] ne [lindex [footprint $inst] 0]} {
-            incr resized
-        } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-            incr swapped
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $old_masters $name]} {
+                incr inserted
+            } elseif {[lindex [dict get $old_places $name] 0] ne [lindex [footprint $inst] 0]} {
+                incr resized
+            } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+                incr swapped
+            }
         }
-    }
 
-    # Guides for the nets that lost their wires. The router reads every other
-    # net's wires as routed.
-    global_route -congestion_report_file $build_dir/${eco_name}_congestion.rpt -verbose
+        # Guides for the nets that lost their wires. The router reads every other
+        # net's wires as routed.
+        global_route -congestion_report_file $build_dir/${eco_name}_congestion.rpt -verbose
+    }
 
     set report [open $build_dir/${eco_name}_repair.rpt w]
     puts $report "port registers hung one stage up the clock tree [llength $clock_moves], late ones left [llength $clock_left]"
@@ -446,6 +484,11 @@ if {$step eq "repair"} {
         puts $report "  kept: $text"
     }
     puts $report "before: $before"
+    if {[llength $unmet]} {
+        puts $report "to repair: [join $unmet {, }]"
+    } else {
+        puts $report "met by $met_margin ps or more at the start: nothing repaired, nothing rerouted"
+    }
     puts $report "repaired, on the old parasitics: $repaired"
     puts $report "cells inserted $inserted, resized $resized, Vt swapped $swapped, legalized [llength $moving]"
     puts $report "nets to reroute [dict size $touched], $covering of them for their shapes over new or moved cells"
@@ -471,6 +514,29 @@ read_db $build_dir/${eco_name}_repaired.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
 set scope $::env(ECO_ROUTE_SCOPE)
+
+# A repair that changed nothing leaves every net of two or more pins its
+# wires: the database is the round's result as it stands, and the router
+# does not run.
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
+    }
+}
+if {!$unwired} {
+    set channel [open $build_dir/${eco_name}_repair.rpt]
+    set repair_lines [read $channel]
+    close $channel
+    set report [open $build_dir/$eco_name.rpt w]
+    puts -nonewline $report $repair_lines
+    puts $report "routing: every net keeps its wires, the router did not run"
+    close $report
+    puts "ECO: every net keeps its wires, nothing to route"
+    save_stage $eco_name
+    exit
+}
 
 if {$scope eq "kept"} {
     set scan_enable_nets 0

@@ -70,7 +70,7 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about six hours at eight threads, the ECO's router at twelve, of which detailed routing takes nearly two and each ECO round about an hour and a half |
+| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about six hours at eight threads, the ECO's router at fourteen, of which detailed routing takes nearly two and each ECO round about an hour and a half |
 | `make signoff` | `make gds`, the whole `signoff run --record` into build/signoff/rpe (its figures go to runs/signoff.csv), then `make own-checks`, which also run after a sign-off FAIL; about an hour after the GDS (`SIGNOFF_JOBS`, 8 by default, sets sign-off's parallel jobs) |
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
