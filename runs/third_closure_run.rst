@@ -58,9 +58,35 @@ against 45.8 fF and 60.9 ps before it: the repair had changed one of the
 net's other loads, so the session dropped the net's extracted parasitics for
 a placement estimate, and the path read +17.2 ps. The net lost its wires
 with that change and was rerouted, and the extracted result was 45.9 fF and
-63.2 ps again. The repair therefore judges such nets by an estimate lighter
-than their routed wire, and its 10 ps margin is spent on paths that it never
+63.2 ps again. The repair therefore judged that net by an estimate lighter
+than its routed wire, and its 10 ps margin was spent on a path that it never
 changed.
+
+The estimates are not light on the whole, though.
+``flow/scripts/estimate_error.tcl`` estimates every signal net of a stage
+database from its pins' places, as the repair does, and reads it again from
+extracted parasitics; ``flow/scripts/estimate_error.py`` sums the table up
+over the nets estimated at 0.5 fF or more. Run outside make on this run's
+databases:
+
+.. code-block:: text
+
+   route.odb against route.spef (before the first round):
+   all: nets 23545, extracted/estimated in sum 1.025, median 0.992, 10th percentile 0.784, 90th 1.207
+   eco_repaired.odb against eco.spef (the first round's repair against its routed result):
+   all: nets 23537, extracted/estimated in sum 1.024, median 0.993, 10th percentile 0.783, 90th 1.207
+   without wires: nets 485, extracted/estimated in sum 0.965, median 0.951, 10th percentile 0.780, 90th 1.107
+   with wires: nets 23052, extracted/estimated in sum 1.026, median 0.994, 10th percentile 0.783, 90th 1.207
+
+So the estimate of one net is off by about a fifth either way, while the
+sum is within 3.5%, and the nets that the first round rerouted came out 3.5%
+lighter than estimated. A single scale on the estimates' wire resistance and
+capacitance would not remove the error. What it does to the margin follows
+from how the repair works: it repairs the paths that read worst, so the paths
+that it leaves near its margin are the ones whose changed nets read light, as
+``place13305``'s did (9% light). The margin has to cover that spread; a round
+whose routed result meets needs no second round (see the ECO's met rule in
+the fourth closure run's record).
 
 Vt swap stage
 =============

@@ -48,7 +48,7 @@ Other weaknesses that stay listed:
 
 - One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
 - The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
-- The ECO's repair times the nets it changes by placement estimates, which read lighter than their routed wires, so its 10 ps margin is largely spent by its own rerouting (runs/third_closure_run.rst); the Vt swap stage stands behind it, but a miss that no Vt swap can close would stay after the second round.
+- The ECO's repair times the nets it changes by placement estimates, which are off by about a fifth either way net by net (10th and 90th percentiles 0.78 and 1.21 of the extracted capacitance, within 3.5% in sum; `flow/scripts/estimate_error.tcl` on the third closure run). Since it repairs the paths that read worst, those it leaves near its margin are the ones whose nets read light, so its 10 ps margin is largely spent by its own rerouting (runs/third_closure_run.rst); the Vt swap stage stands behind it, but a miss that no Vt swap can close would stay after the second round.
 - A whole run from synthesis to sign-off takes about eight hours at the commands' thread counts (detailed routing about two, each ECO round 70 to 90 minutes, sign-off about 50 minutes), so `make signoff` on a clean checkout takes most of a day; the third closure run reused earlier stages built from the same inputs.
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
