@@ -111,13 +111,14 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # Port register clocks, slew, setup and hold repaired on the routed database,
 # rerouting the nets it changes: extraction, repair and routing each in a
-# session of their own. A second round repairs the first round's result on
-# parasitics extracted from its new wires, and Vt swaps on the second round's
-# wires follow. A round whose starting layout already meets setup, hold and
-# the slew and capacitance limits by 1 ps, with no port register late,
-# repairs and reroutes nothing and keeps that layout. The final stage starts
-# from the Vt swaps' result.
-eco: $(BUILD)/vt_swap.odb
+# session of their own. Each round is followed by Vt swaps on parasitics
+# extracted from its wires, which close small misses that its rerouting left
+# without changing a wire. The second round repairs what is left after the
+# first round's swaps. A round whose starting layout already meets setup,
+# hold and the slew and capacitance limits by 1 ps, with no port register
+# late, repairs and reroutes nothing and keeps that layout. The final stage
+# starts from the second round's swaps.
+eco: $(BUILD)/vt_swap2.odb
 
 # The ECO's router runs alone and sweeps the whole block three times for a
 # few thousand nets, so it gets more threads, pinned like the rest: 14 of the
@@ -147,28 +148,32 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	done
 	cat $(BUILD)/$(1).rpt
 endef
+# Vt swaps on a round's result, timed on parasitics extracted from its
+# wires, for the setup and hold misses that its rerouting left. A swap keeps
+# every wire, so nothing is rerouted. $(1): the stage's database, $(2): the
+# round's.
+define vt_swap_stage
+$(BUILD)/$(1).hash: $(BUILD)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(2).odb flow/rpe/eco.tcl flow/rpe/vt_swap.tcl $$(STAGE_SCRIPTS) $$(KIT)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash
+	ECO_STEP=extract ECO_FROM=$(2) ECO_NAME=$(1) $$(OPENROAD) -log $(BUILD)/$(1)_extract.log flow/rpe/eco.tcl \
+		> /dev/null || { tail -20 $(BUILD)/$(1)_extract.log; exit 1; }
+	VT_SWAP_FROM=$(2) VT_SWAP_NAME=$(1) $$(OPENROAD) -log $(BUILD)/$(1).log flow/rpe/vt_swap.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/$(1).log; exit 1; }
+	cat $(BUILD)/$(1).rpt
+endef
 $(eval $(call eco_round,eco,route))
-$(eval $(call eco_round,eco2,eco))
-
-# Vt swaps on the second round's result, timed on parasitics extracted from
-# its wires, for the setup and hold misses that its rerouting left. A swap
-# keeps every wire, so nothing is rerouted.
-$(BUILD)/vt_swap.hash: $(BUILD)/eco2.odb FORCE
-	@$(STAMP) $@ $(BUILD)/eco2.odb flow/rpe/eco.tcl flow/rpe/vt_swap.tcl $(STAGE_SCRIPTS) $(KIT)
-
-$(BUILD)/vt_swap.odb: $(BUILD)/vt_swap.hash
-	ECO_STEP=extract ECO_FROM=eco2 ECO_NAME=vt_swap $(OPENROAD) -log $(BUILD)/vt_swap_extract.log flow/rpe/eco.tcl \
-		> /dev/null || { tail -20 $(BUILD)/vt_swap_extract.log; exit 1; }
-	VT_SWAP_FROM=eco2 $(OPENROAD) -log $(BUILD)/vt_swap.log flow/rpe/vt_swap.tcl > /dev/null \
-		|| { tail -20 $(BUILD)/vt_swap.log; exit 1; }
-	cat $(BUILD)/vt_swap.rpt
+$(eval $(call vt_swap_stage,vt_swap1,eco))
+$(eval $(call eco_round,eco2,vt_swap1))
+$(eval $(call vt_swap_stage,vt_swap2,eco2))
 
 # filler, final database, DEF, netlist, SDC and parasitics, then timing in one session
 # for each mode and corner
 final: $(BUILD)/final.odb $(BUILD)/final.rpt
 
-$(BUILD)/final.hash: $(BUILD)/vt_swap.odb FORCE
-	@$(STAMP) $@ $(BUILD)/vt_swap.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
+$(BUILD)/final.hash: $(BUILD)/vt_swap2.odb FORCE
+	@$(STAMP) $@ $(BUILD)/vt_swap2.odb flow/rpe/final.tcl $(STAGE_SCRIPTS) $(KIT)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef &: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/final.log flow/rpe/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }

@@ -49,7 +49,7 @@ if {[info exists ::env(CORNER)]} {
     exit
 }
 
-open_corner_stage vt_swap
+open_corner_stage vt_swap2
 
 # Filler goes in after routing, like the platform's own flow. Every gap in
 # every row is filled and the taps stay where they are. Each gap takes the

@@ -1,4 +1,4 @@
-# rpe Vt swap ECO on the routed database, after the ECO's rounds
+# rpe Vt swap ECO on the routed database, after each of the ECO's rounds
 #
 # The ECO's repair times the nets it changes with placement estimates, and
 # rerouting gives them longer wires than the estimates hold: on the layout
@@ -18,7 +18,7 @@ source flow/lib/stage.tcl
 source flow/lib/timing.tcl
 
 set eco_from $::env(VT_SWAP_FROM)
-set eco_name vt_swap
+set eco_name $::env(VT_SWAP_NAME)
 
 # what the swaps aim at, in ps: setup at SS and hold at TT and FF
 set setup_target 2.0
