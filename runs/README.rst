@@ -202,6 +202,15 @@ last commit before them.
      - none
      - 0 router markers after detailed route and after each ECO round's routing; 0 DRC violations
      - port skew 36.8 ps at SS, 26.2 at TT, 20.3 at FF; no pin over slew; 79,452 cells; 502,008 um of wire
+   * - fourth closure run: ``scan_out`` port buffers, the ECO's met rule and Vt swaps after each round
+     - ``483664e`` (floorplan to global route), ``0122f45`` (detailed route), ``d7fcd1f`` (ECO, final stage, sign-off); synthesis at ``37178a1``
+     - GDS, sign-off (SIGNOFF PASS, 28 checks passed)
+     - +4.0 (sign-off and after the first ECO round); -2.8 on the routed database's extracted parasitics before the ECO, -5.1 at global route
+     - 0.0
+     - +4.4 (TT +11.2)
+     - none
+     - 0 router markers after detailed route and after the ECO's routing; 0 DRC violations
+     - port skew 38.9 ps at SS, 27.6 at TT, 21.5 at FF; no pin over slew; 79,263 cells; 501,234 um of wire
 
 Records:
 
@@ -224,3 +233,6 @@ Records:
   (floorplan_without_abc_buffers.rst).
 * The third closure run: that layout through both ECO rounds, the Vt swap
   stage and a whole sign-off (third_closure_run.rst).
+* The fourth closure run: the layout with a buffer at each ``scan_out``
+  port, from the floorplan through the ECO with its met rule to SIGNOFF PASS
+  (fourth_closure_run.rst).

@@ -4,17 +4,17 @@ Pitohui-RPE is the record paging engine of one shader-engine cluster of a deskto
 
 ![routed rpe block](runs/layout.png)
 
-The routed layout of the third closure run (`make picture` at `fcf0852`, after both ECO rounds and the Vt swap stage): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
+The routed layout of the fourth closure run (`make picture` at `d7fcd1f`, after the ECO): the spill staging column left of centre, the fill staging column right of it, the descriptor and launch tables at the south of the centre band, and the M5 to M7 straps over the macros. M8 and M9 are hidden.
 
 The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc/interface.rst), the integration notes, the review table and the Murphi models. runs/ keeps the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-Release 1.0. The block is **not signed off**. The latest whole run, the third closure run (runs/third_closure_run.rst), was `make signoff` at `fcf0852` in a build folder whose stages through the ECO's second round had been built earlier from the same stage inputs (detailed routing at `0d4e72c`, the ECO rounds at `aed98ca`): the floorplan without ABC's buffers, both ECO rounds, the Vt swap stage, the final stage and the whole sign-off. It ended SIGNOFF FAIL with 26 checks passed and two failed. Electrical failed on `port_buffers` alone: the eight `scan_out` ports meet their chains' last flops, whose outputs also drive functional logic, with no buffer between, since ABC's buffers that had stood there are now removed at the floorplan. Slack failed only on its pending row, under which nothing failed any more: every slack item passed, setup at SS +3.0 ps and hold at FF +9.0 ps, and port register skew (36.8 ps at SS), slew, IR drop, DRC, LVS, equivalence, gate simulation, the bench, coverage and mutants all passed. `483664e` gives each such `scan_out` port a buffer of its own at the scan stitch and removes the pending row. That changes placement, so every stage from the floorplan on must run again; no layout with it has been routed or signed off yet, so the item stays open until a run shows it. Of the project's own checks that `make signoff` ran after sign-off, `ir-scaled`, `slvt-share`, `check-outline`, `clock-tree` and `xcheck` passed; `scan-sim` did not end, since its own netlist check looped on the netlist's assigns to ports, and after the fix of that lookup (`e435b48`) `make scan-sim` passed on the same netlist.
+The block is **signed off**: the fourth closure run (runs/fourth_closure_run.rst) ended `make signoff` at `d7fcd1f` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks that `make signoff` ran after it passed. That run was made in a build folder whose earlier stages were built from the same stage inputs and reused by their hashes: synthesis at `37178a1`, the floorplan to global route at `483664e` and detailed routing at `0122f45`; the ECO, the final stage, the GDS and sign-off ran at `d7fcd1f`. A `make signoff` from an empty build folder, about eight hours, has not been run at that commit. Release 1.0 (`v1.0`) predates it and was not signed off.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
-Figures: from the third closure run's sign-off (`signoff run --record` at `fcf0852`, runs/signoff.csv) and the project's own checks that `make signoff` ran after it, unless a row names another run. The release run (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the third closure run are described below the table. The commits after `fcf0852` change the scan stitch, the pending list, the scan netlist check and documents.
+Figures: from the fourth closure run's sign-off (`signoff run --record` at `d7fcd1f`, runs/signoff.csv) and the project's own checks that `make signoff` ran after it, unless a row names another run. The release run (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fourth closure run are described below the table.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -22,38 +22,39 @@ Figures: from the third closure run's sign-off (`signoff run --record` at `fcf08
 | fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch | met in the bench |
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 79,452 in the third closure run's final netlist with buffers, tie cells and the tree (83,439 in the release run) | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0 | third closure run (sign-off): func setup SS +3.0 ps, TT +136.2 ps, FF +191.6 ps; hold SS +27.1 ps, TT +20.1 ps, FF +9.0 ps; shift setup SS +529.8 ps, hold FF +9.0 ps. Second closure run after the ECO's second round: setup SS -9.4 ps. Release run: setup SS -47.0 ps | met in the third closure run |
-| port register skew | 5% of the period (45.5 ps) | third closure run (sign-off): 36.8 ps at SS, 26.2 ps at TT, 20.3 ps at FF, none of 2,057 over; pclk 8.1 ps at SS. Release run: 57.6 ps at SS | met |
-| slew | 0.32 ns | third closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2947 ns at SS. Release run: 4 pins at 0.3206 ns at FF | met |
-| clock pin slew | 60 ps at TT | 39.4 ps in the third closure run (55.0 ps in the second, 40.2 ps in the release run) | met |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.37 mV (1.81%) (`make ir-scaled` on sign-off's 11.01 and 9.10 mV at 1.0 x, third closure run) | met |
-| SLVT share | at most 35% of cells | 3.9% of 79,452 cells (`make slvt-share`, third closure run) | met |
-| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-outline` in the third closure run; 56.12% with them, as in the release run) | met |
-| power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (third closure run) | recorded |
-| coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (third closure run) | met |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% in the third closure run); six survivors that no legal input can show, each argued in runs/mutants.rst | met |
+| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 79,263 in the fourth closure run's final netlist with buffers, tie cells and the tree (83,439 in the release run) | over the plan at every depth |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0 | fourth closure run (sign-off): func setup SS +4.0 ps, TT +134.7 ps, FF +190.0 ps; hold SS +10.1 ps, TT +11.2 ps, FF +4.4 ps; shift setup SS +523.3 ps, hold FF +4.4 ps. Third closure run: setup SS +3.0 ps, hold FF +9.0 ps. Release run: setup SS -47.0 ps | met |
+| port register skew | 5% of the period (45.5 ps) | fourth closure run (sign-off): 38.9 ps at SS, 27.6 ps at TT, 21.5 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release run: 57.6 ps at SS | met |
+| slew | 0.32 ns | fourth closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2818 ns at FF. Release run: 4 pins at 0.3206 ns at FF | met |
+| clock pin slew | 60 ps at TT | 36.5 ps in the fourth closure run (39.4 ps in the third, 40.2 ps in the release run) | met |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.35 mV (1.80%) (`make ir-scaled` on sign-off's 11.00 and 9.08 mV at 1.0 x, fourth closure run) | met |
+| SLVT share | at most 35% of cells | 4.1% of 79,263 cells (`make slvt-share`, fourth closure run) | met |
+| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-outline` in the fourth closure run; 56.12% with them, as in the release run) | met |
+| power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (fourth closure run) | recorded |
+| coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (fourth closure run) | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% in the fourth closure run); six survivors that no legal input can show, each argued in runs/mutants.rst | met |
 
 The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
 
 After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed together with every scan enable net while every other net keeps its wires (the router had stopped twice on kept scan enable pins, DRT-1231).
 
-The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Its final layout reads, in the flow's one-corner sessions on the final SPEF: port register skew 40.8 ps at SS, 28.9 at TT and 24.2 at FF (all within 45.5 ps); setup at SS -4.5 ps on 6 endpoints (`axi_wready` into the AXI write data registers); hold at FF -1.4 ps on 4 endpoints (the spill packer's page close registers into the descriptor table macro); and 58 pins over the slew limit at every corner, all on one net (`net9059`, 0.473 ns) whose wire the ECO's rerouting lengthened. Sign-off on that layout (`signoff run --record` inside `make signoff`, build/signoff/rpe of that run) read the same figures: port register skew passes at every corner (40.8, 28.9 and 24.2 ps) and the clock pins' slew at TT is 55.0 ps, so the clocks item is closed; setup, hold at FF and slew stay open; its verdict was SIGNOFF FAIL only because the pending list still held a row for the clocks item, which nothing failed any more, and that row is now removed. Of the project's own checks on this run, ir-scaled and slvt-share passed and check-outline failed on utilization as before; the others had not ended when this was written. The target table above is still the release run's, apart from the rows that name the second closure run or the floorplan without ABC's buffers.
+The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Port register skew met at every corner (40.8 ps at SS), but setup at SS read -4.5 ps, hold at FF -1.4 ps, and 58 pins were over the slew limit on one net that the ECO's rerouting lengthened. A second ECO round on it (`23212e8`, runs/eco_rounds.rst) cleared slew and hold and left setup at SS -9.4 ps, on a path through a buffer that its slew repair had inserted and timed without a wire. No sign-off run on it ended. One was stopped by the kernel for lack of memory, and another reported an equivalence miss that `signoff run --only equiv` on the same files did not repeat.
 
-A second ECO round on that layout (`make -o build/rpe/eco.odb build/rpe/eco2.odb` at `23212e8`, runs/eco_rounds.rst) repaired on the first round's extracted parasitics and rerouted 847 nets, with 0 router markers. Its final layout reads no pin over slew, capacitance or fanout at any corner, and hold met in both modes at every corner (FF +8.4 ps, TT +16.7 ps, SS +25.8 ps), but setup at SS -9.4 ps on 9 endpoints, on a fill staging path through a buffer that the round's slew repair inserted and timed without a wire. No sign-off run on it has ended: the first was stopped by the kernel for lack of memory after its timing groups, which read the same setup and hold figures; the second reported an equivalence miss (58 registers and outputs) that `signoff run --only equiv` on the same files did not repeat (runs/eco_rounds.rst), and was stopped the same way before it ended, with electrical (no slew miss), IR, power, bench and LVS passed and slack open on setup at SS only.
+The ECO's repair now gives back hold buffers that setup needs, where hold keeps its margin without them, and times the nets it changes with placement estimates under the extracted parasitics. The third closure run (runs/third_closure_run.rst) took the layout without ABC's buffers through both rounds: the first repaired setup at SS from -1.5 to +10.4 ps and its rerouted result read -1.2 ps, the second repaired that to +10.9 ps and its result read +3.0 ps, with hold at FF +9.0 ps and no slew miss. Each round loses most of its margin to its own rerouting, and not only on the nets it reroutes: a resize on one load of a 31-load net had the session drop the net's extracted parasitics for a placement estimate 4.1 fF lighter, so the repair read +17.2 ps on a path it never changed, which the routed layout gave back at -1.2 ps. The Vt swap stage after the second round (`fcf0852`) closes what is left with Vt swaps timed on the extracted parasitics, which change no wire; on the first round's result one swap took setup at SS from -1.2 to +8.2 ps, and on the second round's result it had nothing to do. Its sign-off failed only on `port_buffers`, since the eight `scan_out` ports met their chains' last flops with no buffer between, and on a stale pending row. `483664e` gives each such port a buffer of its own at the scan stitch.
 
-The ECO's repair now gives back hold buffers that setup needs, where hold keeps its margin without them, and times the nets it changes with placement estimates under the extracted parasitics. The third closure run (runs/third_closure_run.rst) took the layout without ABC's buffers through both rounds: the first repaired setup at SS from -1.5 to +10.4 ps and its rerouted result read -1.2 ps, the second repaired that to +10.9 ps and its result read +3.0 ps, with hold at FF +9.0 ps and no slew miss. Each round loses most of its margin to its own rerouting, and not only on the nets it reroutes: a resize on one load of a 31-load net had the session drop the net's extracted parasitics for a placement estimate 4.1 fF lighter, so the repair read +17.2 ps on a path it never changed, which the routed layout gave back at -1.2 ps. The Vt swap stage after the second round (`fcf0852`) closes what is left with Vt swaps timed on the extracted parasitics, which change no wire; on the first round's result one swap took setup at SS from -1.2 to +8.2 ps, and on the second round's result it had nothing to do. Its final layout passed every sign-off check but `port_buffers` and the stale pending row (see Status).
+The fourth closure run (runs/fourth_closure_run.rst) took the flow with those buffers from the floorplan to sign-off. Two changes to the ECO came before its ECO stage. A round whose starting layout already meets setup and hold by 1 ps at every corner, with no slew or capacitance miss and no late port register, now changes nothing and does not run the router (`34524a7`), and Vt swaps now follow each round (`d7fcd1f`). Its first round repaired setup at SS from -2.8 to +10.5 ps, and the rerouted result read +4.0 ps with hold at FF +4.4 ps. The second round and both Vt swap stages therefore kept that layout, and the ECO took 114 minutes, where the two full rounds of the third closure run had taken about three hours. Sign-off read the same +4.0 and +4.4 ps.
 
 Other weaknesses that stay listed:
 
 - One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
 - The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
 - The ECO's repair times the nets it changes by placement estimates, which are off by about a fifth either way net by net (10th and 90th percentiles 0.78 and 1.21 of the extracted capacitance, within 3.5% in sum; `flow/scripts/estimate_error.tcl` on the third closure run). Since it repairs the paths that read worst, those it leaves near its margin are the ones whose nets read light, so its 10 ps margin is largely spent by its own rerouting (runs/third_closure_run.rst); the Vt swap stage stands behind it, but a miss that no Vt swap can close would stay after the second round.
-- A whole run from synthesis to sign-off takes about eight hours at the commands' thread counts (detailed routing about two, each ECO round 70 to 90 minutes, sign-off about 50 minutes), so `make signoff` on a clean checkout takes most of a day; the third closure run reused earlier stages built from the same inputs.
+- A whole run from synthesis to sign-off takes about seven hours at the commands' thread counts (detailed routing about two, the ECO about two when one round routes, sign-off about 55 minutes), so `make signoff` on a clean checkout takes most of a day; the fourth closure run reused earlier stages built from the same inputs. The ECO's router took 79 minutes at 14 threads in the fourth closure run against 78 at 12 in the third, so the extra threads gained nothing.
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
+- Hold at FF is +4.4 ps in the signed-off layout (a scan input behind three RVT hold buffers). The ECO's first round had repaired it to +10.0 ps on the old parasitics, its rerouting took it back to +4.4 ps, and the met rule keeps a layout that meets by 1 ps. Timing at a top, where flat hold has read a few ps worse than in a block alone, has that much less margin than after the third closure run (+9.0 ps).
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
-- The bench took 20.4 s of simulation in the third closure run, of the 40 s that sign-off allows.
+- The bench took 30.0 s of RTL simulation in the fourth closure run (20.4 s in the third), of the 40 s that sign-off allows.
 - The hand-off views' Liberty models miss the flat clock-to-output timing of 7 ports by up to 4.65 ps at SS, against the check's 2 ps tolerance, since the model leaves out the wire from the output buffer to the pin (`make views-check`, doc/handoff.rst).
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
 - `make ci` took 43 minutes on a clean checkout of `dda964c` with an empty HOME, on a machine shared with the release run's own checks and views, against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
@@ -70,7 +71,7 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about six hours at eight threads, the ECO's router at fourteen, of which detailed routing takes nearly two and each ECO round about an hour and a half |
+| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about six hours at eight threads, the ECO's router at fourteen, of which detailed routing takes about two and the ECO about two (a round that routes takes an hour and a half, one that finds the layout met ten minutes) |
 | `make signoff` | `make gds`, the whole `signoff run --record` into build/signoff/rpe (its figures go to runs/signoff.csv), then `make own-checks`, which also run after a sign-off FAIL; about an hour after the GDS (`SIGNOFF_JOBS`, 8 by default, sets sign-off's parallel jobs) |
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
