@@ -196,10 +196,12 @@ views-check-selftest`` hands each check one bad input that it must refuse.
 Results
 =======
 
-``make views`` and ``make views-check`` ran on the release run's final
-database. The views took 15 minutes at three threads beside other runs, and
-the checks 7.5 minutes. Every check passes except the timing model's
-clock-to-output arcs, and ``make views-check-selftest`` saw every check refuse its bad input.
+``make views`` and ``make -k views-check`` ran on the fourth closure run's
+final database, the signed-off layout (runs/fourth_closure_run.rst). The
+views took about 10 minutes at three threads and the checks about 7, beside a CI run.
+Every check passes except the SS timing model's clock-to-output arcs. The
+checks' self-tests (``make views-check-selftest``) ran on the release run's
+views, where each check refused its bad input, and were not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -210,22 +212,22 @@ clock-to-output arcs, and ``make views-check-selftest`` saw every check refuse i
      - Figures
    * - layout
      - pass
-     - same bytes as the final GDS, SHA-256 ``24d16ccae593...`` as sign-off
+     - same bytes as the final GDS, SHA-256 ``2058374e5b45...`` as sign-off
        recorded, DRC and LVS passed
    * - abstract
      - pass
      - 1,393 signal pins with 1,393 shapes equal to the layout's; VDD 12 and
-       VSS 14 shapes, each on its rail's M9 straps or pads; M1 to M7
-       obstructed over the core
+       VSS 14 shapes, each on its rail's M9 straps or pads, each rail under
+       6 of 6 bumps; M1 to M7 obstructed over the core
    * - timing model, SS
      - **FAIL**
-     - 48 setup arcs within 0.01 ps; 11 of 50 clock-to-output arcs on 7
-       ports beyond 2 ps, worst 4.65 ps (``axi_wdata[0]``), then 3.99 ps
-       (``axi_awaddr[47]``)
+     - 48 setup arcs within 0.01 ps; 3 of 50 clock-to-output arcs on 2 ports
+       beyond 2 ps, worst 3.13 ps (``axi_awaddr[47]``), then 2.33 ps
+       (``axi_araddr[10]``)
    * - timing model, FF
-     - **FAIL**
-     - 48 setup arcs within 0.01 ps; 4 of 50 clock-to-output arcs on 2 ports
-       beyond 2 ps, worst 2.58 ps (``axi_wdata[0]``)
+     - pass
+     - 48 setup arcs within 0.01 ps; 50 clock-to-output arcs within 1.78 ps
+       (``axi_awaddr[47]``)
    * - netlist
      - pass
      - same bytes as sign-off's netlist of the same database, equivalence
@@ -243,7 +245,7 @@ clock-to-output arcs, and ``make views-check-selftest`` saw every check refuse i
        sign-off's feed points under their rail's pads
    * - IR drop
      - pass
-     - VDD 11.18 mV at 1.0 x and 13.97 mV at 1.25 x, VSS 9.96 and 12.45 mV,
+     - VDD 11.00 mV at 1.0 x and 13.76 mV at 1.25 x, VSS 9.08 and 11.35 mV,
        as sign-off's run
 
 The model's clock-to-output miss stays in as a failing check against the
@@ -251,7 +253,7 @@ The model's clock-to-output miss stays in as a failing check against the
 tables (section Timing model), which leaves out the wire from a port's
 output buffer to its pin. Since the flow places the output registers and
 their buffers at the pins, the misses fell from 47.3 ps on the frozen layout
-to 4.65 ps here. The setup arcs agree to the rounding, which shows that the
+to 4.65 ps on the release run's and 3.13 ps on the signed-off layout. The setup arcs agree to the rounding, which shows that the
 model and the flat sessions time the same database with the same
 constraints.
 

@@ -246,5 +246,23 @@ states with 0 mismatches, and each chain's traced length and output polarity
 agree with the measured ones). ``make signoff`` took 3 hours 5 minutes from
 the ECO's first step to the end of ``scan-sim``.
 
-Not run on this layout: the hand-off views and their checks (``make views``,
-``make views-check``), and the own checks' self-tests.
+Hand-off views
+==============
+
+``make views`` and ``make -k views-check`` ran on this layout after
+sign-off. Every view's check passed but the SS Liberty model's, which
+misses the flat clock-to-output timing of three arcs by more than the 2 ps
+tolerance, as on earlier layouts (the model leaves out the wire from the
+output buffer to the pin):
+
+.. code-block:: text
+
+   rpe_SS.lib: 50 clock-to-output arcs, largest difference 3.13 ps (axi_awaddr[47] cell_rise)
+   rpe_SS.lib: off  axi_awaddr[47] cell_rise 570.34 ps in the model against 573.48 ps flat
+   rpe_SS.lib: off  axi_awaddr[47] cell_fall 545.45 ps in the model against 548.09 ps flat
+   rpe_SS.lib: off  axi_araddr[10] cell_rise 438.21 ps in the model against 440.53 ps flat
+   rpe_SS.lib: FAIL, 3 arcs off by more than 2 ps
+   rpe_FF.lib: 50 clock-to-output arcs, largest difference 1.78 ps (axi_awaddr[47] cell_rise)
+
+Not run on this layout: the own checks' self-tests and the views checks'
+self-tests.

@@ -10,7 +10,7 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 ## Status
 
-The block is **signed off**: the fourth closure run (runs/fourth_closure_run.rst) ended `make signoff` at `d7fcd1f` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks that `make signoff` ran after it passed. That run was made in a build folder whose earlier stages were built from the same stage inputs and reused by their hashes: synthesis at `37178a1`, the floorplan to global route at `483664e` and detailed routing at `0122f45`; the ECO, the final stage, the GDS and sign-off ran at `d7fcd1f`. A `make signoff` from an empty build folder, about eight hours, has not been run at that commit. Release 1.0 (`v1.0`) predates it and was not signed off.
+The block is **signed off**: the fourth closure run (runs/fourth_closure_run.rst) ended `make signoff` at `d7fcd1f` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks that `make signoff` ran after it passed. That run was made in a build folder whose earlier stages were built from the same stage inputs and reused by their hashes: synthesis at `37178a1`, the floorplan to global route at `483664e` and detailed routing at `0122f45`; the ECO, the final stage, the GDS and sign-off ran at `d7fcd1f`. A `make signoff` from an empty build folder, about seven hours, has not been run at that commit, and the commits after it change only documents. The pending list (signoff/pending) is empty. Release 1.0 (`v1.0`) predates this run and was not signed off.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
@@ -55,7 +55,7 @@ Other weaknesses that stay listed:
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
 - The bench took 30.0 s of RTL simulation in the fourth closure run (20.4 s in the third), of the 40 s that sign-off allows.
-- The hand-off views' Liberty models miss the flat clock-to-output timing of 7 ports by up to 4.65 ps at SS, against the check's 2 ps tolerance, since the model leaves out the wire from the output buffer to the pin (`make views-check`, doc/handoff.rst).
+- The hand-off views' Liberty model at SS misses the flat clock-to-output timing of 3 arcs (2 ports) by up to 3.13 ps, against the check's 2 ps tolerance, since the model leaves out the wire from the output buffer to the pin (`make views-check` on the fourth closure run's layout, where every other view's check passed; doc/handoff.rst). The FF model is within 1.78 ps.
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
 - `make ci` took 24 minutes on a clean clone of `e66a803` with an empty HOME, beside other runs (43 minutes at `dda964c` on a machine shared with the release run's own checks and views), against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
 
