@@ -57,7 +57,7 @@ Other weaknesses that stay listed:
 - The bench took 30.0 s of RTL simulation in the fourth closure run (20.4 s in the third), of the 40 s that sign-off allows.
 - The hand-off views' Liberty model at SS misses the flat clock-to-output timing of 3 arcs (2 ports) by up to 3.13 ps, against the check's 2 ps tolerance, since the model leaves out the wire from the output buffer to the pin (`make views-check` on the fourth closure run's layout, where every other view's check passed; doc/handoff.rst). The FF model is within 1.78 ps.
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
-- `make ci` took 24 minutes on a clean clone of `e66a803` with an empty HOME, beside other runs (43 minutes at `dda964c` on a machine shared with the release run's own checks and views), against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
+- `.ci/run` (which runs `make ci`) took 26 minutes on a clean clone of `350ef92` with an empty HOME, beside the hand-off views' build (43 minutes at `dda964c` on a machine shared with the release run's own checks and views), against the 20 aimed at. Timing-driven global placement alone takes about 17 minutes (a trial without timing-driven placement took one minute but left -55 ps), and the early sign-off about 13.
 
 ## Building and testing
 
@@ -65,7 +65,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the IR estimate at placement. On a clean clone of `e66a803` with an empty HOME `make ci` took 24 minutes beside other runs, most of it placement and the early constraint checks, against the 20 minutes aimed at.
+It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan check with its self-test, and the IR estimate at placement. On a clean clone of `350ef92` with an empty HOME, `.ci/run` took 26 minutes beside another build, most of it placement and the early constraint checks, against the 20 minutes aimed at.
 
 Outside CI:
 
