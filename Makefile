@@ -400,7 +400,8 @@ check-outline-selftest: $(FINAL)/final.odb $(FINAL)/floorplan.odb | $(CHECKS)/se
 	grep "FAIL  core height" $(CHECKS)/selftest/outline.rpt
 	@echo "check-outline refused a core cut to 80% of its height"
 
-# Clock tree at both corners in both modes, on extracted parasitics.
+# Clock tree at both corners in both modes, on extracted parasitics, with the
+# port registers' arrivals by interface in functional mode.
 # PARASITICS=estimated times a database without detailed routes from its placement.
 PARASITICS ?= extracted
 CLOCK_DIR := $(CHECKS)/clock_$(PARASITICS)
@@ -429,6 +430,12 @@ clock-tree-selftest: $(CLOCK_REPORTS) | $(CHECKS)/selftest
 		cat $(CHECKS)/selftest/clock_tree.log; echo "clock-tree passed a report without the pclk skew"; exit 1; fi
 	grep "clock_shift_FF.rpt: .* of pclk missing" $(CHECKS)/selftest/clock_tree.log
 	@echo "clock-tree refused a report without the pclk skew"
+	cp $(CLOCK_REPORTS) $(CHECKS)/selftest/clock/
+	sed -i '/^port skew FF clk east/d' $(CHECKS)/selftest/clock/clock_func_FF.rpt
+	if python3 flow/checks/clock_summary.py $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_ports.log 2>&1; then \
+		cat $(CHECKS)/selftest/clock_ports.log; echo "clock-tree passed a report without the east port registers"; exit 1; fi
+	grep "clock_func_FF.rpt: port register arrivals of clk missing (east)" $(CHECKS)/selftest/clock_ports.log
+	@echo "clock-tree refused a report without the east port registers"
 
 # IR drop maps from sign-off's node voltages, red at 2.4% (3% at 1.25 times peak)
 .PHONY: ir-picture

@@ -17,11 +17,16 @@ patterns = {
     "insertion": re.compile(rf"insertion (\w+) (flops|macros) (\d+) min ({number}) mean ({number}) max ({number})"),
     "skew": re.compile(rf"skew (\w+) spread ({number}) setup ({number}) hold ({number})"),
     "slew": re.compile(rf"slew (\w+) (buffer|gate|register|macro|other) (\d+) worst ({number}) at (\S+)"),
+    "port": re.compile(rf"port skew (\w+) (\w+) (?:(\w+) (\d+) registers min ({number}) mean ({number}) max ({number}) ps"
+                       rf"|all (\d+) registers, mean clock arrival ({number}), worst ({number}) ps at (\S+) bar ({number}) ps"
+                       rf" (pass|FAIL) (\d+) over)"),
     "end": re.compile(r"end"),
 }
+interfaces = {"clk": ["west", "east"], "pclk": ["north"]}
 
 problems = []
 rows = []
+port_rows = []
 notes = []
 for path in args.reports:
     name = re.fullmatch(r"clock_(\w+)_(\w+)", path.stem)
@@ -61,6 +66,16 @@ for path in args.reports:
         clock_pins = [entry for entry in slews if entry[1] in ("register", "macro", "gate")]
         worst_pin = max(clock_pins, key=lambda entry: float(entry[3]))
         rows.append((mode, corner, clock, flops[0], macros[0] if macros else None, skew[0], worst, worst_pin))
+        if mode != "func":
+            continue
+        ports = [entry for entry in found.get("port", []) if entry[:2] == (corner, clock)]
+        by_interface = {entry[2]: entry for entry in ports if entry[2]}
+        overall = [entry for entry in ports if not entry[2]]
+        missing = [name for name in interfaces.get(clock, []) if name not in by_interface]
+        if missing or len(overall) != 1:
+            problems.append(f"{path}: port register arrivals of {clock} missing ({', '.join(missing) or 'all'})")
+            continue
+        port_rows.append((corner, clock, [by_interface[name] for name in interfaces[clock]], overall[0]))
         for entry in slews:
             if entry[1] == "other":
                 notes.append(f"{mode} {corner} {clock}: {entry[2]} pins of the tree are on cells that are no buffer, "
@@ -78,6 +93,17 @@ for mode, corner, clock, flops, macros, skew, worst, worst_pin in rows:
 print("\nInsertion is the late arrival at the flops' clock pins. Spread is the range of those arrivals, and setup and hold\n"
       "are report_clock_skew's figures, which include the clock uncertainty. Tree slew is the worst over every pin of the\n"
       "tree, and pin slew the worst at register, macro and clock gate pins. Each pin's slew is in the _pins.txt files.")
+if port_rows:
+    print("\nPort register clock arrivals in functional mode (the mean of early and late, ps), by interface, and the"
+          "\nworst distance from the mean arrival over all the clock's registers, which sign-off judges against its bar:")
+    print(f"{'corner':6} {'clock':5} {'interface':9} {'registers':>9} {'min / mean / max':>23}")
+    for corner, clock, entries, overall in port_rows:
+        for entry in entries:
+            print(f"{corner:6} {clock:5} {entry[2]:9} {entry[3]:>9} "
+                  f"{float(entry[4]):7.1f} / {float(entry[5]):5.1f} / {float(entry[6]):5.1f}")
+        print(f"{corner:6} {clock:5} {'all':9} {overall[7]:>9} mean arrival {float(overall[8]):.1f}, worst distance "
+              f"{float(overall[9]):.1f} at {overall[10]} (bar {float(overall[11]):.1f}, {overall[13]} over)")
+
 slow = [row for row in rows if row[1] == "SS"]
 if slow:
     worst = max(slow, key=lambda row: float(row[7][3]))

@@ -3,6 +3,7 @@
 source flow/rpe/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/timing.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -114,6 +115,17 @@ foreach pin [get_pins -hierarchical *] {
 foreach key [lsort [dict keys $worst]] {
     lassign [dict get $worst $key] slew name
     puts $report [format "slew %s %d worst %.1f at %s" $key [dict get $pin_count $key] $slew $name]
+}
+# Port registers' clock arrivals by interface in functional mode, and their
+# worst distance from the mean arrival over all the clock's registers, the
+# figure that sign-off judges
+if {$mode eq "func"} {
+    set port_file [file rootname $report_file]_ports.txt
+    report_port_skew $corner $port_file
+    set channel [open $port_file]
+    puts -nonewline $report [read $channel]
+    close $channel
+    file delete $port_file
 }
 puts $report "end"
 close $pin_table
