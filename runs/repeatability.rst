@@ -71,7 +71,31 @@ same ``cts.odb`` and the same ``grt.odb`` byte for byte, and that
 mirroring matched the fresh session's), with the same report: setup at SS
 -4.7 ps on two endpoints, hold at FF +8.7 ps.
 
-Not checked: whether detailed routing, the ECO and the final stage repeat.
-They were not run twice from equal inputs here, and the fourth closure
-run's later stages came from the other clock-tree result, so no run yet
-shows a whole build repeating.
+A build from an empty folder
+============================
+
+The build of ``d5c63f5`` for release 1.1 ran ``make signoff`` from a clean
+clone into an empty build folder. Its ``synth.v``, ``floorplan.odb`` and
+``place.odb`` equal the fourth closure run's byte for byte, and its
+``cts.odb`` and ``grt.odb`` equal those of the two runs above. So its
+``grt.odb`` also equals the clean build's at ``41ded4a``, and three builds
+from empty folders agree through global route.
+
+Detailed routing then took 1 hour 24 minutes at fourteen threads (1 hour
+46 minutes at eight in the fourth closure run), with 18,727, 1,638, 866,
+13 and 0 violations after its iterations and a peak of 29.1 GB. The ECO's
+first kept-wire try stopped on DRT-1231 at
+``u_desc_mgr.rd_req_addr[9]_reg/D`` in the router's second iteration, the
+pin at which the other machine's clean build of ``41ded4a`` stopped. The
+second try, without that pin's net, stopped in the same iteration at
+``u_fill_unpacker.out_entry[2].data[178]_reg/SI``, each try after about an
+hour. The repair added or moved no cell within 8 um along the row and four
+rows above or below either pin.
+Both are data and scan pins of scan flops, and the kept-wire scope routes
+every scan enable net again, so every flop's SE pin is routed beside its
+other pins' kept wires. We suspect that, not the repair's new cells, of
+leaving such pins without an access point when the router rips up their
+nets in its second iteration.
+
+Not checked: whether detailed routing, the ECO and the final stage repeat
+byte for byte. No two runs of them from equal inputs have been compared.

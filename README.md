@@ -10,7 +10,7 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 ## Status
 
-The block's latest layout is **signed off**: the fifth closure run (runs/fifth_closure_run.rst) ended `make signoff` at `f0e7c25` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), including the locked goal of at least 6 ps of hold at every corner in both modes (worst +8.9 ps), and every own check that `make signoff` runs after it passed. That run took the ECO, the final stage, the GDS and sign-off at `f0e7c25` on copies of the fourth closure run's stages up to detailed routing, whose stage inputs are the same at that commit, so it is not a build from an empty folder. Release 1.1, one build of one commit from an empty folder with `signoff run --release` and the views, has not been made. Since `f0e7c25` the clock-tree and global-route stages have changed (mirroring moved, so that a build repeats; runs/repeatability.rst) and detailed routing runs at fourteen threads, so a build of the latest commit shares no stage after placement with the signed-off layout. The later commits change only documents otherwise. Release 1.0 (`v1.0`) was not signed off. The pending list (signoff/pending) is empty.
+The block's latest layout is **signed off**: the fifth closure run (runs/fifth_closure_run.rst) ended `make signoff` at `f0e7c25` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), including the locked goal of at least 6 ps of hold at every corner in both modes (worst +8.9 ps), and every own check that `make signoff` runs after it passed. That run took the ECO, the final stage, the GDS and sign-off at `f0e7c25` on copies of the fourth closure run's stages up to detailed routing, whose stage inputs are the same at that commit, so it is not a build from an empty folder. Release 1.1, one build of one commit from an empty folder with `signoff run --release` and the views, has not been made. A build of `d5c63f5` from an empty folder for it repeated the earlier builds byte for byte through global route and its ECO's kept-wire routing stopped twice on DRT-1231 (runs/repeatability.rst). That build has not finished. Since `f0e7c25` the clock-tree and global-route stages have changed (mirroring moved, so that a build repeats; runs/repeatability.rst) and detailed routing runs at fourteen threads, so a build of the latest commit shares no stage after placement with the signed-off layout. The later commits change only documents otherwise. Release 1.0 (`v1.0`) was not signed off. The pending list (signoff/pending) is empty.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
 
@@ -54,7 +54,7 @@ Other weaknesses that stay listed:
 - The ECO's router sweeps the whole block for about 80 minutes to route some 1,500 nets, with more processor time (about 14 core-hours in the fourth closure run) than the whole detailed route took (about 13), and it routes every scan enable net again on each try. It took 79 minutes at 14 threads in the fourth closure run against 78 at 12 in the third.
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
 - Setup at SS is +3.9 ps in the signed-off layout, little for a chip to take (doc/integration.rst, Timing margins). The ECO's first round repaired it to +13.6 ps on the old parasitics and its rerouting took 9.7 ps of that back, as in earlier runs, and the met rule keeps any layout that meets setup by 1 ps.
-- A whole build from an empty folder takes about four and a half hours when the ECO routes once (detailed routing is now at fourteen threads, not yet timed there), plus about an hour when a kept-wire try stops on DRT-1231 as in the fifth closure run. A release also needs `signoff run --release`, a second whole sign-off of about 55 minutes, and the views, about 20 minutes.
+- A whole build from an empty folder takes about four and a half hours when the ECO routes once (detailed routing took 1 hour 24 minutes at fourteen threads in the build of `d5c63f5`, runs/repeatability.rst), plus about an hour when a kept-wire try stops on DRT-1231 as in the fifth closure run. A release also needs `signoff run --release`, a second whole sign-off of about 55 minutes, and the views, about 20 minutes.
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
 - The bench took 30.0 s of RTL simulation in the fourth closure run (20.4 s in the third), of the 40 s that sign-off allows.
@@ -74,7 +74,7 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about four and a half hours when the ECO routes once: about 40 minutes to global route at eight threads, detailed routing (1 hour 46 minutes at eight threads in the fourth closure run, now run at fourteen and not yet timed there), and the ECO about two hours with its router at fourteen (a kept-wire try that stops on DRT-1231 adds about an hour) |
+| `make gds` | every stage to the final database, netlist, SDC and GDS (`make synth floorplan place cts grt route eco final` stop earlier); about four and a half hours when the ECO routes once: about 40 minutes to global route at eight threads, detailed routing (1 hour 24 minutes at fourteen threads in the build of `d5c63f5`, against 1 hour 46 minutes at eight in the fourth closure run), and the ECO about two hours with its router at fourteen (a kept-wire try that stops on DRT-1231 adds about an hour) |
 | `make signoff` | `make gds`, the whole `signoff run --record` into build/signoff/rpe (its figures go to runs/signoff.csv), then `make own-checks`, which also run after a sign-off FAIL; about an hour after the GDS (`SIGNOFF_JOBS`, 8 by default, sets sign-off's parallel jobs) |
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
