@@ -577,22 +577,29 @@ if {$step eq "repair"} {
 }
 
 # Route step. The nets that the repair changed lost their wires there and
-# have new guides. With ECO_ROUTE_SCOPE=kept every other net keeps its wires,
-# which the router reads as routed and rips up only where one of its markers
-# calls for it. The router runs its own pin access on the whole block, since
-# new and resized cells have none. Filler goes in at the final stage.
+# have new guides. ECO_ROUTE_SCOPE names what else loses its wires:
 #
-# Two such tries on the four-round layout stopped in the router's third
-# iteration with a kept scan enable pin that had no access point (DRT-1231),
-# each on another net, while pin access before routing found an access point
-# for every pin. The scan enable nets (243 nets, 13,727 pins there) are
-# therefore routed anew on every kept-wire try. A clean build's first round
-# stopped the same way on a flop's D pin, so a try that stops on DRT-1231
-# hands the pin to the next try (ECO_ROUTE_DROP, one pin a line), whose net
-# then loses its wires too, along with every net of the pin's cell when the
-# named net had none left to lose. With ECO_ROUTE_SCOPE=all, the last
-# resort, every signal net loses its wires and is routed again from fresh
-# global routes with the global-route stage's layer adjustments.
+# kept: nothing else. Every other net keeps its wires, which the router reads
+# as routed and rips up only where one of its markers calls for it. The
+# router runs its own pin access on the whole block, since new and resized
+# cells have none. A try that stops on a pin without an access point
+# (DRT-1231) hands the pin to the next try (ECO_ROUTE_DROP, one pin a line),
+# whose net then loses its wires too, along with every net of the pin's cell
+# when the named net had none left to lose. Such stops came in the router's
+# second or third iteration, about an hour in, on pins of cells that the
+# repair had not touched: on scan enable pins while those nets kept their
+# wires (four-round layout), and on a D and an SI pin of flops while every
+# scan enable net was routed anew with the changed nets (the clean builds of
+# the fifth closure run's flow). Rerouting every scan enable net therefore
+# did not prevent the stops, and the kept-wire try no longer does it.
+#
+# guides: every signal net loses its wires and keeps its guides, the
+# global-route stage's and those that the repair's incremental global route
+# gave the changed nets, so the router routes the whole block as the route
+# stage did, on the same guides. This is the first full reroute.
+#
+# all: the last resort. Every signal net loses its wires and is routed again
+# from fresh global routes with the global-route stage's layer adjustments.
 read_db $build_dir/${eco_name}_repaired.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
@@ -622,18 +629,6 @@ if {!$unwired} {
 }
 
 if {$scope eq "kept"} {
-    set scan_enable_nets 0
-    foreach inst [$block getInsts] {
-        set iterm [$inst findITerm SE]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr scan_enable_nets
-        }
-    }
-    puts "ECO: wires of $scan_enable_nets scan enable nets go"
-
     # pins that stopped earlier tries
     set given_up {}
     set channel [open $::env(ECO_ROUTE_DROP)]
@@ -681,6 +676,26 @@ if {$scope eq "kept"} {
         }
     }
     puts "ECO: try $::env(ECO_ROUTE_TRY), wires given up after DRT-1231: [llength $given_up]"
+} elseif {$scope eq "guides"} {
+    # Every net that the router is to route needs guides; a net without them
+    # stops this scope, and the last resort follows.
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided]} {
+        error "ECO: [llength $unguided] nets have no guides, such as [lrange $unguided 0 4]"
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: every signal net is routed again on its guides"
 } elseif {$scope eq "all"} {
     # as the global-route stage sets them
     set_global_routing_layer_adjustment M2 0.6
@@ -696,7 +711,7 @@ if {$scope eq "kept"} {
     global_route -congestion_iterations 100 -congestion_report_file $build_dir/${eco_name}_all_congestion.rpt -verbose
     puts "ECO: every signal net is routed again"
 } else {
-    error "ECO_ROUTE_SCOPE is kept or all, not '$scope'"
+    error "ECO_ROUTE_SCOPE is kept, guides or all, not '$scope'"
 }
 
 set rerouted 0
@@ -748,7 +763,12 @@ if {$scope eq "kept"} {
     set channel [open $::env(ECO_ROUTE_DROP)]
     set stops [string trim [read $channel]]
     close $channel
-    puts $report "routing scope all, after kept-wire tries stopped on DRT-1231 at: [join [split $stops \n] {, }]"
+    if {$scope eq "guides"} {
+        set how "on the guides"
+    } else {
+        set how "from fresh global routes, after the routing on the guides failed"
+    }
+    puts $report "routing scope $scope, every signal net routed again $how, after kept-wire tries stopped on DRT-1231 at: [join [split $stops \n] {, }]"
     puts $report "nets routed $rerouted, nets with kept wires [dict size $kept], of which the router changed $changed"
 }
 puts $report "router violations $violations"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Route step of one ECO round: kept-wire tries, then a full reroute
+# Route step of one ECO round: kept-wire tries, then full reroutes
 #
 # usage: eco_route.sh BUILD_DIR ECO_NAME ECO_FROM THREADS
 set -eo pipefail
@@ -11,8 +11,11 @@ threads=$4
 
 # A kept-wire try that stops on a pin without an access point (DRT-1231)
 # gives the pin's net up: its wires go on the next try. After this many
-# tries every signal net is routed again from fresh global routes.
-kept_tries=4
+# tries every signal net is routed again on its guides, and should that fail,
+# from fresh global routes. A kept-wire try takes about an hour on this block
+# whether it ends or stops, and a routing on the guides about as long as the
+# route stage.
+kept_tries=2
 
 drop=$build/${name}_route_drop.txt
 rm -f "$build/${name}"_route_*.log
@@ -36,6 +39,13 @@ for try in $(seq 1 $kept_tries); do
     echo "kept-wire try $try stopped on DRT-1231 at: $pins"
     echo "$pins" >> "$drop"
 done
+
+log=$build/${name}_route_guides.log
+if route guides 0 "$log"; then
+    exit 0
+fi
+echo "routing on the guides failed:"
+tail -5 "$log"
 
 log=$build/${name}_route_all.log
 route all 0 "$log" || { tail -20 "$log"; exit 1; }

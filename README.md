@@ -36,7 +36,7 @@ Figures: from the fifth closure run's sign-off (`signoff run --record` at `f0e7c
 
 The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
 
-After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed together with every scan enable net while every other net keeps its wires (the router had stopped twice on kept scan enable pins, DRT-1231).
+After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed while every other net keeps its wires. A kept-wire try that stops on a pin without an access point (DRT-1231) gives that pin's net up and runs once more; after a second stop every signal net is routed again on its guides, and only if that fails from fresh global routes.
 
 The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Port register skew met at every corner (40.8 ps at SS), but setup at SS read -4.5 ps, hold at FF -1.4 ps, and 58 pins were over the slew limit on one net that the ECO's rerouting lengthened. A second ECO round on it (`23212e8`, runs/eco_rounds.rst) cleared slew and hold and left setup at SS -9.4 ps, on a path through a buffer that its slew repair had inserted and timed without a wire. No sign-off run on it ended. One was stopped by the kernel for lack of memory, and another reported an equivalence miss that `signoff run --only equiv` on the same files did not repeat.
 
@@ -51,7 +51,7 @@ Other weaknesses that stay listed:
 - One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
 - The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
 - The ECO's repair times the nets it changes by placement estimates, which are off by about a fifth either way net by net (10th and 90th percentiles 0.78 and 1.21 of the extracted capacitance, within 3.5% in sum; `flow/scripts/estimate_error.tcl` on the third closure run). Since it repairs the paths that read worst, those it leaves near its margin are the ones whose nets read light, so its 10 ps margin is largely spent by its own rerouting (runs/third_closure_run.rst); the Vt swap stage stands behind it, but a miss that no Vt swap can close would stay after the second round.
-- The ECO's router sweeps the whole block for about 80 minutes to route some 1,500 nets, with more processor time (about 14 core-hours in the fourth closure run) than the whole detailed route took (about 13), and it routes every scan enable net again on each try. It took 79 minutes at 14 threads in the fourth closure run against 78 at 12 in the third.
+- The ECO's router sweeps the whole block for about 80 minutes to route some 1,500 nets, with more processor time (about 14 core-hours in the fourth closure run) than the whole detailed route took (about 13). It took 79 minutes at 14 threads in the fourth closure run against 78 at 12 in the third. Its kept-wire tries have stopped on DRT-1231 about an hour in, on pins of cells that the repair had not touched, both with and without every scan enable net routed anew; the cause is not known, so a round can take two such tries and a routing of the whole block on its guides.
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
 - Setup at SS is +3.9 ps in the signed-off layout, little for a chip to take (doc/integration.rst, Timing margins). The ECO's first round repaired it to +13.6 ps on the old parasitics and its rerouting took 9.7 ps of that back, as in earlier runs, and the met rule keeps any layout that meets setup by 1 ps.
 - A whole build from an empty folder takes about four and a half hours when the ECO routes once (detailed routing took 1 hour 24 minutes at fourteen threads in the build of `d5c63f5`, runs/repeatability.rst), plus about an hour when a kept-wire try stops on DRT-1231 as in the fifth closure run. A release also needs `signoff run --release`, a second whole sign-off of about 55 minutes, and the views, about 20 minutes.
@@ -79,7 +79,7 @@ Outside CI:
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay, skew and slew per corner and mode, the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS (the setup view) and FF (the hold view, with the earliest clock-to-output arrivals), one session per corner, netlist, SPEF per corner, the integration SDC per mode and corner, the bump map and the IR report with its maps (doc/handoff.rst); `make views-check` compares each view with the design it came from, and `make views-check-selftest` feeds each check a bad input |
-| `make eco` | the ECO stage on the routed database, in two rounds, each followed by Vt swaps: extraction; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold to 10 ps, on the extracted parasitics with placement estimates for the nets it changes, legalizing new and resized cells off every clock net's M1 and M2 shapes so that no clock net is rerouted for them; then routing of the changed nets and the scan enable nets while every other net keeps its wires, where a try that stops on a pin without an access point (DRT-1231) gives that pin's net up and tries again, up to four tries before every net is routed again; then Vt swaps on the round's extracted parasitics for the setup misses at SS (to a faster Vt) and hold under 7 ps at any corner (to a slower one), which keep every wire. A round whose starting layout already meets setup by 1 ps and hold by 7 ps at every corner, with no slew or capacitance miss and no late port register, changes nothing |
+| `make eco` | the ECO stage on the routed database, in two rounds, each followed by Vt swaps: extraction; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold to 10 ps, on the extracted parasitics with placement estimates for the nets it changes, legalizing new and resized cells off every clock net's M1 and M2 shapes so that no clock net is rerouted for them; then routing of the changed nets while every other net keeps its wires, where a try that stops on a pin without an access point (DRT-1231) gives that pin's net up and tries once more, after which every signal net is routed again on its guides, and from fresh global routes only if that fails; the round's report names the scope used; then Vt swaps on the round's extracted parasitics for the setup misses at SS (to a faster Vt) and hold under 7 ps at any corner (to a slower one), which keep every wire. A round whose starting layout already meets setup by 1 ps and hold by 7 ps at every corner, with no slew or capacitance miss and no late port register, changes nothing |
 | `make sweep` | every bench run for seeds 1 to 70 from one Verilator build, with a table of failing seeds |
 | `make ir-picture` | maps of sign-off's IR drop per rail (runs/ir_vdd.png and runs/ir_vss.png are copies from the run above) |
 | `make picture`, `make grid-picture` | the layout picture above and the grid picture of doc/plan.rst (doc/grid.png), from the final DEF and GDS |
