@@ -349,8 +349,10 @@ one build of the whole flow from an empty build folder (G).
        round to repair.
      - serious
      - A kept-wire try that stops on DRT-1231 gives up the named pin's net
-       and the router runs again, up to four tries, and only then are all
-       nets routed again. Every round's report names its scope and try.
+       and the router runs once more. After a second stop every signal net
+       is routed again on its stored guides, the global-route stage's and
+       the repair's, and only if that fails from fresh global routes. Every
+       round's report names its scope and try.
      - the fifth closure run, whose first try stopped on DRT-1231 at a
        scan input and whose second try routed with every other wire kept
        and 0 violations
