@@ -448,6 +448,9 @@ which they close.
   Every full line has all 32 strobes set. A partial last line of n dwords
   (1 to 7) has strobes 4n-1 to 0 set and the others clear.
 * ``axi_wlast`` is high on beat AWLEN.
+* W beats never wait for AWREADY. The first beat of a page can be presented
+  in the cycle after AWVALID rises and before the AW handshake, so the
+  memory fabric may hold AWREADY low until it has seen WVALID.
 
 B responses may come in any order. ``axi_bready`` is high in every cycle in
 which the core is out of reset. A B response with an ID that has no write in

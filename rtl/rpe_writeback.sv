@@ -2,7 +2,7 @@
 // order. AW is issued as soon as a tracker entry is free and may run ahead of W. A line reader
 // walks the page's links in spill staging, one line a cycle, returns each line to the pool as it
 // reads it and feeds a four-entry read-ahead buffer in front of the registered W channel. A page's
-// first W beat is loaded only after its AW handshake.
+// first W beat is loaded once its AW is issued, without waiting for AWREADY.
 module rpe_writeback
   import rpe_pkg::*;
 (
@@ -335,7 +335,8 @@ module rpe_writeback
   end
 
   // W channel
-  // address_credit counts pages whose AW has gone out and whose last beat is not yet loaded.
+  // address_credit counts pages whose AW has been issued and whose last beat is not yet loaded.
+  // It counts the issue and not the handshake, because a slave may hold AWREADY until it sees WVALID.
   // WREADY decides a load only in the D path, because the data gate is clocked ahead of the
   // registers it feeds and cannot take a port input in its enable.
   logic data_waiting;
@@ -358,7 +359,7 @@ module rpe_writeback
       buffer_read_pointer <= buffer_read_pointer + BUFFER_POINTER_BITS'(write_load);
       buffer_count <= buffer_count + 3'(fetch_valid) - 3'(write_load);
       beats_held <= beats_held + 3'(issue) - 3'(write_fire);
-      address_credit <= address_credit + 4'(address_fire) - 4'(write_load && head_last);
+      address_credit <= address_credit + 4'(address_issue) - 4'(write_load && head_last);
       if (write_load) begin
         axi_wvalid <= 1'b1;
       end else if (axi_wready) begin

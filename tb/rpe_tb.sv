@@ -59,6 +59,7 @@ package rpe_tb_pkg;
   class rpe_axi_memory;
     int aw_ready_percent;
     int aw_wait;
+    bit aw_after_w;
     int w_ready_percent;
     int ar_ready_percent;
     int b_latency_min;
@@ -115,6 +116,7 @@ package rpe_tb_pkg;
       random = new(seed);
       aw_ready_percent = 100;
       aw_wait = 0;
+      aw_after_w = 1'b0;
       w_ready_percent = 100;
       ar_ready_percent = 100;
       b_latency_min = 20;
@@ -266,8 +268,13 @@ package rpe_tb_pkg;
       end
 
       // With aw_wait set, AWREADY rises only after AWVALID has been high for that many cycles.
+      // With aw_after_w set, it rises only once a W beat of a write without its AW has been taken,
+      // which AXI allows a slave to do.
       aw_waited = (awvalid && !awready) ? aw_waited + 1 : 0;
-      awready = (aw_wait > 0) ? aw_waited >= aw_wait : random.chance(aw_ready_percent);
+      if (aw_after_w)
+        awready = early_data.size() > 0;
+      else
+        awready = (aw_wait > 0) ? aw_waited >= aw_wait : random.chance(aw_ready_percent);
       wready = random.chance(w_ready_percent);
       arready = random.chance(ar_ready_percent);
 
@@ -1210,6 +1217,7 @@ module rpe_tb;
   function automatic void memory_defaults();
     memory.aw_ready_percent = 100;
     memory.aw_wait = 0;
+    memory.aw_after_w = 1'b0;
     memory.w_ready_percent = 100;
     memory.ar_ready_percent = 100;
     memory.b_latency_min = 20;
@@ -2112,6 +2120,47 @@ module rpe_tb;
     check_counters();
     write_stall(sizes);
     blocked_ring();
+    aw_after_w();
+  endtask
+
+  // AWREADY only after W
+  // The memory fabric raises AWREADY for a write only once it has taken a W beat of it. The engine
+  // must present W without waiting for AWREADY, or no page is ever written.
+  task automatic aw_after_w();
+    int jobs[4];
+    int waited = 0;
+    memory_defaults();
+    memory.aw_after_w = 1'b1;
+    fill_ready_percent = 100;
+    fill_stall_percent = 0;
+    spill_gap_percent = 0;
+    launch_gap_percent = 0;
+    for (int q = 0; q < 4; q++) begin
+      set_ring(q, ring_base(q, 10), 64);
+      set_record_size(q, 8);
+    end
+    for (int q = 0; q < 4; q++) jobs[q] = spill(q, 40);
+    for (int q = 0; q < 4; q++) launch(q, 40, jobs[q], 0);
+    while (!(!spill_busy && spill_jobs.size() == 0 && launch_jobs.size() == 0 && !launch_valid
+             && model.drained() && memory.idle()) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    memory.aw_after_w = 1'b0;
+    if (waited < 5000) begin
+      $display("AWREADY after W: 160 records of four queues written and filled in %0d cycles", waited);
+      wait_drained();
+      check_counters();
+      return;
+    end
+
+    // hang, cleared by a core reset so that the run goes on
+    fail($sformatf("AWREADY after W: traffic did not drain in 5000 cycles, %0d W beats taken ahead of an AW",
+                   memory.early_data.size()));
+    @(negedge clk);
+    core_reset_pulse(8);
+    wait_ready();
+    apb_write(REG_IRQ_ENABLE, 32'h7);
   endtask
 
   // beat of a full ring taken ahead of another queue's launch
