@@ -419,23 +419,33 @@ $(CLOCK_DIR)/clock_%.rpt: $(FINAL)/final.odb $(CLOCK_SPEF) flow/checks/clock_tre
 		REPORT=$@ $(CHECK_OPENROAD) -log $(CLOCK_DIR)/clock_$*.log flow/checks/clock_tree.tcl > /dev/null \
 		|| { tail -20 $(CLOCK_DIR)/clock_$*.log; exit 1; }
 
+# the clock stage's set_max_transition -clock_path, in ps
+CLOCK_SLEW_LIMIT := $(shell sed -n 's/^set clock_slew_limit \([0-9.]*\)$$/\1/p' flow/rpe/clock.tcl)
+CLOCK_SUMMARY := python3 flow/checks/clock_summary.py --slew-limit-ps $(or $(CLOCK_SLEW_LIMIT),missing)
+
 clock-tree: $(CLOCK_REPORTS)
-	python3 flow/checks/clock_summary.py $(CLOCK_REPORTS) | tee $(CLOCK_DIR)/summary.rpt
+	$(CLOCK_SUMMARY) $(CLOCK_REPORTS) | tee $(CLOCK_DIR)/summary.rpt
 
 clock-tree-selftest: $(CLOCK_REPORTS) | $(CHECKS)/selftest
 	rm -rf $(CHECKS)/selftest/clock && mkdir -p $(CHECKS)/selftest/clock
 	cp $(CLOCK_REPORTS) $(CHECKS)/selftest/clock/
 	sed -i '/^skew pclk/d' $(CHECKS)/selftest/clock/clock_shift_FF.rpt
-	if python3 flow/checks/clock_summary.py $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_tree.log 2>&1; then \
+	if $(CLOCK_SUMMARY) $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_tree.log 2>&1; then \
 		cat $(CHECKS)/selftest/clock_tree.log; echo "clock-tree passed a report without the pclk skew"; exit 1; fi
 	grep "clock_shift_FF.rpt: .* of pclk missing" $(CHECKS)/selftest/clock_tree.log
 	@echo "clock-tree refused a report without the pclk skew"
 	cp $(CLOCK_REPORTS) $(CHECKS)/selftest/clock/
 	sed -i '/^port skew FF clk east/d' $(CHECKS)/selftest/clock/clock_func_FF.rpt
-	if python3 flow/checks/clock_summary.py $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_ports.log 2>&1; then \
+	if $(CLOCK_SUMMARY) $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_ports.log 2>&1; then \
 		cat $(CHECKS)/selftest/clock_ports.log; echo "clock-tree passed a report without the east port registers"; exit 1; fi
 	grep "clock_func_FF.rpt: port register arrivals of clk missing (east)" $(CHECKS)/selftest/clock_ports.log
 	@echo "clock-tree refused a report without the east port registers"
+	cp $(CLOCK_REPORTS) $(CHECKS)/selftest/clock/
+	sed -i 's/^slew clk buffer \([0-9]*\) worst [0-9.]*/slew clk buffer \1 worst 60.4/' $(CHECKS)/selftest/clock/clock_shift_SS.rpt
+	if $(CLOCK_SUMMARY) $(CHECKS)/selftest/clock/*.rpt > $(CHECKS)/selftest/clock_slew.log 2>&1; then \
+		cat $(CHECKS)/selftest/clock_slew.log; echo "clock-tree passed a clock buffer pin at 60.4 ps"; exit 1; fi
+	grep "shift SS clk: buffer pin at 60.4 ps" $(CHECKS)/selftest/clock_slew.log
+	@echo "clock-tree refused a clock buffer pin at 60.4 ps"
 
 # IR drop maps from sign-off's node voltages, red at 2.4% (3% at 1.25 times peak)
 .PHONY: ir-picture

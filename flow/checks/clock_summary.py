@@ -8,7 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", type=pathlib.Path)
 parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
-parser.add_argument("--typical-slew-ps", type=float, default=60.0)
+parser.add_argument("--slew-limit-ps", type=float, required=True)
 args = parser.parse_args()
 
 number = r"-?\d+(?:\.\d+)?"
@@ -25,6 +25,7 @@ patterns = {
 interfaces = {"clk": ["west", "east"], "pclk": ["north"]}
 
 problems = []
+over = []
 rows = []
 port_rows = []
 notes = []
@@ -81,6 +82,12 @@ for path in args.reports:
                 notes.append(f"{mode} {corner} {clock}: {entry[2]} pins of the tree are on cells that are no buffer, "
                              f"inverter, clock gate, register or macro, worst {entry[3]} ps at {entry[4]}")
 
+    # clock-path slew limit at every pin of the tree
+    for entry in found.get("slew", []):
+        if float(entry[3]) > args.slew_limit_ps:
+            over.append(f"{mode} {corner} {entry[0]}: {entry[1]} pin at {float(entry[3]):.1f} ps ({entry[4]}), "
+                        f"over the {args.slew_limit_ps:g} ps clock-path limit")
+
 print(f"{'mode':5} {'corner':6} {'clock':5} {'flops':>6} {'insertion min/mean/max ps':>26} {'macros ps':>17}"
       f" {'spread':>6} {'setup':>6} {'hold':>6} {'tree slew':>9} {'pin slew':>8}  worst pin")
 for mode, corner, clock, flops, macros, skew, worst, worst_pin in rows:
@@ -104,14 +111,14 @@ if port_rows:
         print(f"{corner:6} {clock:5} {'all':9} {overall[7]:>9} mean arrival {float(overall[8]):.1f}, worst distance "
               f"{float(overall[9]):.1f} at {overall[10]} (bar {float(overall[11]):.1f}, {overall[13]} over)")
 
-slow = [row for row in rows if row[1] == "SS"]
-if slow:
-    worst = max(slow, key=lambda row: float(row[7][3]))
-    print(f"\nWorst clock-pin slew at SS: {float(worst[7][3]):.1f} ps at {worst[7][4]} ({worst[0]}). "
-          f"Sign-off holds clock pins to {args.typical_slew_ps:g} ps at the typical corner; no bar is set here.")
+if rows:
+    worst = max(rows, key=lambda row: float(row[6][3]))
+    print(f"\nWorst clock-tree slew: {float(worst[6][3]):.1f} ps at {worst[6][4]} ({worst[0]} {worst[1]}), "
+          f"against the clock-path limit of {args.slew_limit_ps:g} ps at every pin, corner and mode.")
 for note in notes:
     print(f"note: {note}")
-if problems:
-    print("\n".join(problems))
-    sys.exit(f"clock-tree: FAIL, {len(problems)} reports missing, short or unparsed")
-print("clock-tree: PASS (figures only; the plan sets no bar on insertion, skew or slow-corner slew)")
+if problems or over:
+    print("\n".join(problems + over))
+    sys.exit(f"clock-tree: FAIL, {len(problems)} reports missing, short or unparsed, "
+             f"{len(over)} kinds of tree pin over the slew limit")
+print(f"clock-tree: PASS (no tree pin over {args.slew_limit_ps:g} ps; insertion and skew are figures only)")

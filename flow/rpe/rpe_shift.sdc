@@ -53,7 +53,8 @@ set_false_path -hold -from [get_clocks pclk] -through $test_inputs -to [get_cloc
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -through $test_inputs -to [get_clocks pclk]
 
-# Functional ports keep their functional delays against the shift clocks.
+# Functional port delays against the shift clocks, so that no port is left
+# unconstrained. The false paths below take these ports out of timing.
 set west_inputs [get_ports -filter "direction == input" {spill_* fill_* launch_*}]
 set west_outputs [get_ports -filter "direction == output" {spill_* fill_* launch_*}]
 set_input_delay {*}$core_clock -max 360 $west_inputs
