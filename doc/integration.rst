@@ -73,8 +73,9 @@ must run while the pin is low, and the chip needs no synchronizer of its own.
 Either reset may be asserted alone at any time. Each synchronized reset ends
 two or three cycles after its pin rises, and the ready outputs stay low
 until then. After a core reset the core fetches its configuration from the
-APB side again, so ``spill_ready`` and ``launch_ready`` stay low a few
-cycles longer. The full rules are in Pitohui-RPE interface, section Resets.
+APB side again, so ``spill_ready`` and ``launch_ready`` stay low longer.
+With ``rst_n`` low for 4 ``clk`` cycles alone, both rise 636 to 641 ``clk``
+cycles after the pin rises. The full rules are in Pitohui-RPE interface, section Resets.
 
 At power-up both are held low together for their minimum lengths with both
 clocks running, and ``rst_n`` is released last, at or after ``presetn``.

@@ -487,8 +487,11 @@ at the first record spilled after that reset.
 A launch may arrive before its records. It then waits for them, and the
 launches behind it wait too. Its pages are read as soon as they are written,
 so a launch may start on the fill port before all of its records are in.
-``launch_ready`` is low while the core is in reset and until it has its
-configuration again, and while the launch table is full.
+``launch_ready`` can be low in any cycle. It is low while the core is in
+reset and until it has its configuration again, while the launch table is
+full, and for one cycle when a read of the single-port launch table finds
+the port taken by a write. Forty one-record launches offered back to back,
+with their records already spilled, enter in about 61 cycles.
 
 Page reads
 ==========
@@ -549,14 +552,16 @@ should check that every short beat ends at a line boundary.
 Worked example
 --------------
 
-Queue 1 has ``RECORD_SIZE`` 11, so its records are 12 dwords. Its page in
-slot 2 was forced closed by a launch when the first 7 dwords of record r had
-arrived. The page in slot 3 therefore starts with dwords 7 to 11 of record r
-at page dwords 0 to 4, and record r+1 starts at page dword 5.
+Queue 1 has ``RECORD_SIZE`` 12, so its records are 13 dwords and enter as
+beats of 8 and 5 dwords. Its page in slot 2 was forced closed by a launch
+after the first beat of record r, that is after record dwords 0 to 7, since
+a forced close cuts between spill beats. The page in slot 3 therefore starts
+with dwords 8 to 12 of record r at page dwords 0 to 4, and record r+1 starts
+at page dword 5.
 
 Record r+1 enters as two spill beats. The first carries record dwords 0 to 7
-in lanes 0 to 7. The second carries dwords 8 to 11 in lanes 0 to 3 with
-``spill_last`` high, and its lanes 4 to 7 are ignored. In the page the record
+in lanes 0 to 7. The second carries dwords 8 to 12 in lanes 0 to 4 with
+``spill_last`` high, and its lanes 5 to 7 are ignored. In the page the record
 is placed as follows.
 
 .. list-table::
@@ -575,10 +580,10 @@ is placed as follows.
      - 8 to 15
      - 1
      - 0 to 7
-   * - 11
-     - 16
+   * - 11 to 12
+     - 16 to 17
      - 2
-     - 0
+     - 0 to 1
 
 With a ring base of ``0x0000_8000_0000`` the three lines are at
 ``0x0000_8000_0C00``, ``0x0000_8000_0C20`` and ``0x0000_8000_0C40``. The
@@ -592,14 +597,14 @@ fill port may deliver the record in three ways.
      - Beats (``fill_dwords``)
      - Record dwords per beat
    * - lines 1 and 2 in time
-     - 8, 4
-     - 0 to 7, 8 to 11
+     - 8, 5
+     - 0 to 7, 8 to 12
    * - line 1 late
-     - 3, 8, 1
-     - 0 to 2, 3 to 10, 11
+     - 3, 8, 2
+     - 0 to 2, 3 to 10, 11 to 12
    * - line 2 late
-     - 8, 3, 1
-     - 0 to 7, 8 to 10, 11
+     - 8, 3, 2
+     - 0 to 7, 8 to 10, 11 to 12
 
 In each case only the last beat has ``fill_last`` high. In the first case the
 first beat holds dwords of lines 0 and 1. Dwords 0 to 4 of line 0 belong to
@@ -721,8 +726,10 @@ An access gets PSLVERR and changes nothing in these cases.
 * A write goes to ``RING_BASE_LO(q)``, ``RING_BASE_HI(q)``, ``RING_SIZE(q)``
   or ``RECORD_SIZE(q)`` while queue q is busy. The queue is busy while it has
   pages in use or an open page (as ``QUEUE_STATUS(q)`` shows), while a launch
-  of the queue is being read or unpacked, and while the engine keeps a
-  held line of the queue with records not yet launched.
+  of the queue is being read, until its last R beat has been accepted, and
+  while the engine keeps a held line of the queue with records not yet
+  launched. A launch that waits for records not yet spilled does not make
+  its queue busy.
 * A write goes to ``RECORD_SIZE(q)`` while the spill port has taken part of
   a record of queue q.
 
@@ -740,8 +747,11 @@ Access timing
 
 Every access except one to ``ID`` crosses into the core by a four-phase
 request and acknowledge handshake, with its address and data held on the APB
-side. An access to ``ID`` is answered on the APB side with one wait state. For
-the others ``apb_pready`` is low from the first cycle of the access phase
+side. An access to ``ID`` is answered on the APB side with one wait state,
+except after a reset. After an APB reset it waits for the configuration
+read-back (see Resets), and after a core reset, while the APB side sends the
+configuration to the core, it waits like every other access (one started 10
+``clk`` cycles after ``rst_n`` rose saw 117 wait states). For the others ``apb_pready`` is low from the first cycle of the access phase
 until the core's answer is back, and ``apb_prdata`` and ``apb_pslverr`` are
 valid in the cycle in which ``apb_pready`` is high. With the functional clocks
 the request reaches the core and is served within one ``pclk`` cycle, and the
@@ -752,7 +762,9 @@ depends on the phase of the two clocks, so a testbench must accept any number
 of wait states.
 
 ``apb_irq`` is driven from a ``pclk`` register and follows a change of
-``IRQ_STATUS`` or ``IRQ_ENABLE`` in the core within 4 ``pclk`` cycles.
+``IRQ_STATUS`` or ``IRQ_ENABLE`` in the core within 4 ``pclk`` cycles. After
+an APB reset ``apb_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again
+within 4 ``pclk`` cycles of the reset's end.
 
 Errors
 ======
@@ -784,6 +796,12 @@ Each B response, R beat or spill beat in error is one event and adds one to
 ``ERROR_COUNT``. A status bit is set by its event whether or not it is
 enabled, and stays set until software writes 1 to it. ``ERROR_LOG`` holds
 the latest event. ``PAGES_WRITTEN`` counts B responses in error too.
+
+An event shows in ``ERROR_COUNT``, ``IRQ_STATUS`` and ``ERROR_LOG`` at most
+two ``clk`` cycles after its B or R handshake. A framing error shows at most
+two cycles after the cycle in which the engine takes its spill beat on from
+the port's input slots, which is later than the beat's handshake when the
+beat has to wait.
 
 Ordering rules
 ==============
@@ -842,9 +860,11 @@ with the outcome in each case.
        launch only while no beat of another queue waits on the spill port.
        The pipeline model in Pitohui-RPE Murphi models found this case.
    * - a configuration write while the queue has traffic
-     - The write gets PSLVERR and changes nothing, as the access rules say.
-       A launch waiting for records of that queue keeps waiting and takes
-       the records that arrive after the write.
+     - While the queue is busy, as the access rules define it, the write
+       gets PSLVERR and changes nothing. A launch that only waits for
+       records not yet spilled does not make the queue busy, so the write
+       is accepted, and the launch takes the records spilled after it,
+       framed by the new settings.
    * - a configuration write and a spill beat of the same queue in one core
        cycle
      - The write goes first. The spill port holds the beat while the core
@@ -909,10 +929,15 @@ access in progress when ``presetn`` goes low is dropped. If the core had
 already performed it, the configuration read-back brings the APB side's copy
 up to date.
 
-When one reset starts before the recovery from the other has finished, both
-copies of the configuration agree once both recoveries are done, and each
-configuration register holds either its value from before the resets or its
-reset value.
+The recovery from ``rst_n`` alone ends when ``spill_ready`` and
+``launch_ready`` rise, about 640 ``clk`` cycles after the pin rises, most of
+it spent fetching the configuration. The recovery from ``presetn`` alone
+ends when the APB side has read the configuration back from the core, about
+100 ``pclk`` cycles (500 ns) after the pin rises, when an ``ID`` read is
+answered again. When one reset starts before the recovery from the other has
+finished, both copies of the configuration agree once both recoveries are
+done, and each configuration register holds either its value from before
+the resets or its reset value.
 
 With ``test_mode`` at 1 the pins drive the resets directly, without the
 synchronizers. A reset then takes effect at the next edge of its clock.

@@ -16,6 +16,8 @@ The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 5
 
 Figures: from the fifth closure run's sign-off (`signoff run --record` at `f0e7c25`, runs/signoff.csv) and the project's own checks that `make signoff` ran after it, unless a row names another run. The release run of release 1.0 (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fifth closure run are described below the table.
 
+The ten SRAM macros have typical Liberty views only, so the timing, slew, port register skew, power and IR drop figures below are estimates until the real memories' views replace them.
+
 | target | specification | measured | state |
 |---|---|---|---|
 | spill throughput | 1.0 beats per cycle | 1.000 (workload, seeds 1 and 57), 1.000 with full pages at B latency 511 (seeds 1, 21, 33, 34, 36 and 57) | met in the bench |
@@ -23,14 +25,14 @@ Figures: from the fifth closure run's sign-off (`signoff run --record` at `f0e7c
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
 | cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 79,262 in the fifth closure run's final netlist with buffers, tie cells and the tree (83,439 in the release 1.0 run) | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | fifth closure run (sign-off): func setup SS +3.9 ps, TT +134.8 ps, FF +189.1 ps; hold SS +10.4 ps, TT +11.0 ps, FF +8.9 ps; shift setup SS +523.3 ps, hold SS +36.2, TT +20.7, FF +8.9 ps. Fourth closure run: setup SS +4.0 ps, hold FF +4.4 ps. Release 1.0 run: setup SS -47.0 ps | met |
-| port register skew | 5% of the period (45.5 ps) | fifth closure run (sign-off): 38.5 ps at SS, 27.4 ps at TT, 21.3 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release 1.0 run: 57.6 ps at SS | met |
-| slew | 0.32 ns | fifth closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met |
-| clock pin slew | 60 ps at TT | 40.2 ps in the fifth closure run (36.5 ps in the fourth, 39.4 ps in the third, 40.2 ps in the release 1.0 run) | met |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.35 mV (1.80%) (`make ir-scaled` on sign-off's 11.00 and 9.08 mV at 1.0 x, fifth closure run) | met |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | fifth closure run (sign-off): func setup SS +3.9 ps, TT +134.8 ps, FF +189.1 ps; hold SS +10.4 ps, TT +11.0 ps, FF +8.9 ps; shift setup SS +523.3 ps, hold SS +36.2, TT +20.7, FF +8.9 ps. Fourth closure run: setup SS +4.0 ps, hold FF +4.4 ps. Release 1.0 run: setup SS -47.0 ps | met (estimate) |
+| port register skew | 5% of the period (45.5 ps) | fifth closure run (sign-off): 38.5 ps at SS, 27.4 ps at TT, 21.3 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release 1.0 run: 57.6 ps at SS | met (estimate) |
+| slew | 0.32 ns | fifth closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met (estimate) |
+| clock pin slew | 60 ps at TT | 40.2 ps in the fifth closure run (36.5 ps in the fourth, 39.4 ps in the third, 40.2 ps in the release 1.0 run) | met (estimate) |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.35 mV (1.80%) (`make ir-scaled` on sign-off's 11.00 and 9.08 mV at 1.0 x, fifth closure run) | met (estimate) |
 | SLVT share | at most 35% of cells | 4.1% of 79,262 cells (`make slvt-share`, fifth closure run) | met |
 | outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-outline` in the fifth closure run; 56.12% with them, as in the release run) | met |
-| power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (fifth closure run) | recorded |
+| power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (fifth closure run) | recorded (estimate) |
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (fifth closure run) | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% in the fifth closure run); six survivors that no legal input can show, each argued in runs/mutants.rst | met |
 
