@@ -651,6 +651,7 @@ module rpe_fill_staging
   // later still, so the count with this cycle's report never runs behind the port's head launch.
   logic [2:0] launches_done;
   logic [2:0] head_launch;
+  logic [2:0] line_launch;
   logic       line_uncounted;
 
   always_ff @(posedge clk) begin
@@ -662,7 +663,11 @@ module rpe_fill_staging
   end
 
   assign head_launch = launches_done + 3'(launch_done);
-  assign line_uncounted = shifted[0].launch != head_launch;
+
+  // With no line planned ahead, take the launch from the tail: the line planned now is the next on
+  // R, and the empty slot still holds an older line's launch.
+  assign line_launch = shifted_valid[0] ? shifted[0].launch : tail.launch_ptr - 3'd1;
+  assign line_uncounted = line_launch != head_launch;
 
   // R intake at the east edge
   logic                       intake_clock;

@@ -1612,6 +1612,34 @@ module rpe_tb;
     wait_cycles(1000);
     void'(spill(0, 40));
     wait_drained();
+
+    // launches ahead of their 1-dword records
+    // Every launch is sent before its records, which arrive at one beat a cycle with an idle cycle
+    // between launches, so the fill port catches up and each launch closes a page that is written
+    // and read just in time. With B and R after one cycle, a launch often reaches the head in the
+    // cycle in which its page's first line is planned, while beats of its own are still ahead.
+    memory.b_latency_min = 1;
+    memory.b_latency_max = 1;
+    memory.r_latency_min = 1;
+    memory.r_latency_max = 1;
+    set_record_size(0, 1);
+    begin
+      int counts[$];
+      longint samples_before = model.latency_samples;
+      for (int i = 0; i < 400; i++) begin
+        counts.push_back(random.range(3, 40));
+        launch(0, counts[i]);
+      end
+      foreach (counts[i]) begin
+        void'(spill(0, counts[i]));
+        wait_spill_idle();
+      end
+      wait_drained();
+      $display("400 launches ahead of their 1-dword records: %0d R beats counted", model.latency_samples - samples_before);
+      if (model.latency_samples == samples_before)
+        fail("no R beat of the launches ahead of their records was counted for the latency");
+    end
+
     $display("fill latency: worst %0d cycles over %0d R beats, first for the R beat of cycle %0d",
              model.worst_latency, model.latency_samples, model.worst_latency_cycle);
     $display("FIGURE fill_latency_cycles %0d", model.worst_latency);
