@@ -67,8 +67,6 @@ module rpe_desc_mgr
 
   localparam int DESCS = 256;
   localparam int TABLE_LAUNCHES = 128;
-  localparam int FILL_BURSTS = 8;
-  localparam int FILL_LAUNCHES = 4;
 
   typedef enum logic [3:0] {
     WALK_IDLE,
@@ -492,9 +490,9 @@ module rpe_desc_mgr
   assign product_total = 19'(product_low) + 19'({product_high, 4'd0});
 
   // fill-side credits
-  logic [7:0] line_credit;
-  logic [3:0] bursts_out;
-  logic [2:0] launches_out;
+  logic [7:0]                line_credit;
+  logic [FILL_BURST_BITS:0]  bursts_out;
+  logic [FILL_LAUNCH_BITS:0] launches_out;
 
   // descriptor table: page close writes the dword count, the walk reads it
   logic [63:0] desc_read_data;
@@ -569,7 +567,7 @@ module rpe_desc_mgr
   logic issue;
   logic request_clock;
 
-  assign issue = walk == WALK_ISSUE && !rd_req_valid && 8'(plan_line_count) <= line_credit && bursts_out < 4'(FILL_BURSTS);
+  assign issue = walk == WALK_ISSUE && !rd_req_valid && 8'(plan_line_count) <= line_credit && bursts_out < (FILL_BURST_BITS + 1)'(FILL_BURSTS);
 
   // the page is marked READING a cycle after its last line is asked for
   always_ff @(posedge clk) begin
@@ -604,8 +602,8 @@ module rpe_desc_mgr
       launches_out <= '0;
     end else begin
       line_credit <= line_credit + 8'(line_free_valid[0]) + 8'(line_free_valid[1]) - (issue ? 8'(plan_line_count) : 8'd0);
-      bursts_out <= bursts_out + 4'(issue) - 4'(burst_done);
-      launches_out <= launches_out + 3'(launch_issue_valid) - 3'(launch_done);
+      bursts_out <= bursts_out + (FILL_BURST_BITS + 1)'(issue) - (FILL_BURST_BITS + 1)'(burst_done);
+      launches_out <= launches_out + (FILL_LAUNCH_BITS + 1)'(launch_issue_valid) - (FILL_LAUNCH_BITS + 1)'(launch_done);
     end
   end
 
@@ -717,7 +715,7 @@ module rpe_desc_mgr
             head_size_m1 <= cfg_record_size_m1[q];
             size_wait <= 2'd1;
             walk <= WALK_SIZE;
-          end else if (cursor_ready && (head_issued || launches_out < 3'(FILL_LAUNCHES))) begin
+          end else if (cursor_ready && (head_issued || launches_out < (FILL_LAUNCH_BITS + 1)'(FILL_LAUNCHES))) begin
             if (!head_issued) begin
               launch_issue_valid <= 1'b1;
               head_issued <= 1'b1;

@@ -51,9 +51,6 @@ module rpe_fill_staging
   input  logic                          axi_rlast
 );
 
-  localparam int BURST_DEPTH = 8;
-  localparam int LAUNCH_DEPTH = 4;
-
   // earliest first fill beat, in cycles from now, of a line taken now, of a line taken last
   // cycle and of a held line; and the bound from the R handshake to the first fill beat
   localparam logic [11:0] LINE_FIRST_BEAT = 12'd4;
@@ -83,35 +80,35 @@ module rpe_fill_staging
   // is either the next line to arrive on R or a queue's held line at the start of its launch.
   // The size of the next line is kept with the position, so a step starts from registers only.
   typedef struct packed {
-    logic [2:0]      launch_ptr;
-    logic            active;
-    logic [1:0]      queue_id;
-    logic [5:0]      size_m1;
-    logic [12:0]     records;
-    logic [18:0]     launch_left;
-    logic [5:0]      record_left;
-    logic [2:0]      beat_fill;
-    logic [3:0]      burst_ptr;
-    logic [4:0]      burst_line;
-    logic            line_known;
-    logic [3:0]      line_dwords;
-    logic            line_last;
-    logic            held_next;
-    logic [2:0]      held_first;
-    logic [3:0]      held_valid;
-    logic [3:0][2:0] held_start;
-    logic [3:0][3:0] held_dwords;
+    logic [FILL_LAUNCH_BITS:0] launch_ptr;
+    logic                      active;
+    logic [1:0]                queue_id;
+    logic [5:0]                size_m1;
+    logic [12:0]               records;
+    logic [18:0]               launch_left;
+    logic [5:0]                record_left;
+    logic [2:0]                beat_fill;
+    logic [FILL_BURST_BITS:0]  burst_ptr;
+    logic [4:0]                burst_line;
+    logic                      line_known;
+    logic [3:0]                line_dwords;
+    logic                      line_last;
+    logic                      held_next;
+    logic [2:0]                held_first;
+    logic [3:0]                held_valid;
+    logic [3:0][2:0]           held_start;
+    logic [3:0][3:0]           held_dwords;
   } plan_t;
 
   // burst list
-  burst_shape_t burst_shape [BURST_DEPTH];
-  burst_info_t  burst_info [BURST_DEPTH];
-  logic [3:0]   burst_write_ptr;
+  burst_shape_t             burst_shape [FILL_BURSTS];
+  burst_info_t              burst_info [FILL_BURSTS];
+  logic [FILL_BURST_BITS:0] burst_write_ptr;
 
   always_ff @(posedge clk) begin
     if (burst_valid) begin
-      burst_shape[burst_write_ptr[2:0]] <= {burst_len, burst_last_dwords};
-      burst_info[burst_write_ptr[2:0]] <= {burst_desc, burst_error, burst_page_done};
+      burst_shape[burst_write_ptr[FILL_BURST_BITS-1:0]] <= {burst_len, burst_last_dwords};
+      burst_info[burst_write_ptr[FILL_BURST_BITS-1:0]] <= {burst_desc, burst_error, burst_page_done};
     end
   end
 
@@ -119,17 +116,17 @@ module rpe_fill_staging
     if (reset) begin
       burst_write_ptr <= '0;
     end else if (burst_valid) begin
-      burst_write_ptr <= burst_write_ptr + 4'd1;
+      burst_write_ptr <= burst_write_ptr + 1'b1;
     end
   end
 
   // launch list
-  launch_t    launch_entry [LAUNCH_DEPTH];
-  logic [2:0] launch_write_ptr;
+  launch_t                   launch_entry [FILL_LAUNCHES];
+  logic [FILL_LAUNCH_BITS:0] launch_write_ptr;
 
   always_ff @(posedge clk) begin
     if (launch_issue_valid) begin
-      launch_entry[launch_write_ptr[1:0]] <= {launch_issue_queue, launch_issue_size_m1, {1'b0, launch_issue_count_m1} + 13'd1, launch_issue_dwords};
+      launch_entry[launch_write_ptr[FILL_LAUNCH_BITS-1:0]] <= {launch_issue_queue, launch_issue_size_m1, {1'b0, launch_issue_count_m1} + 13'd1, launch_issue_dwords};
     end
   end
 
@@ -137,20 +134,20 @@ module rpe_fill_staging
     if (reset) begin
       launch_write_ptr <= '0;
     end else if (launch_issue_valid) begin
-      launch_write_ptr <= launch_write_ptr + 3'd1;
+      launch_write_ptr <= launch_write_ptr + 1'b1;
     end
   end
 
   // a planned line waiting for its R beat, with the unpacker cycles it takes
   typedef struct packed {
-    logic [3:0] slots;
-    logic       extra_valid;
-    logic [3:0] extra_slots;
-    logic [3:0] dwords;
-    logic       last;
-    logic [2:0] burst;
-    logic [2:0] launch;
-    plan_t      next;
+    logic [3:0]                 slots;
+    logic                       extra_valid;
+    logic [3:0]                 extra_slots;
+    logic [3:0]                 dwords;
+    logic                       last;
+    logic [FILL_BURST_BITS-1:0] burst;
+    logic [FILL_LAUNCH_BITS:0]  launch;
+    plan_t                      next;
   } ahead_t;
 
   // planner registers
@@ -211,18 +208,18 @@ module rpe_fill_staging
   endfunction
 
   // line sizes next to the planner position
-  burst_shape_t here_entry;
-  burst_shape_t after_entry;
-  logic [3:0]   after_ptr;
-  logic         here_known;
-  logic         after_known;
-  logic [4:0]   here_shape;
-  logic [4:0]   same_shape;
-  logic [4:0]   after_shape;
+  burst_shape_t             here_entry;
+  burst_shape_t             after_entry;
+  logic [FILL_BURST_BITS:0] after_ptr;
+  logic                     here_known;
+  logic                     after_known;
+  logic [4:0]               here_shape;
+  logic [4:0]               same_shape;
+  logic [4:0]               after_shape;
 
-  assign after_ptr = tail.burst_ptr + 4'd1;
-  assign here_entry = burst_shape[tail.burst_ptr[2:0]];
-  assign after_entry = burst_shape[after_ptr[2:0]];
+  assign after_ptr = tail.burst_ptr + 1'b1;
+  assign here_entry = burst_shape[tail.burst_ptr[FILL_BURST_BITS-1:0]];
+  assign after_entry = burst_shape[after_ptr[FILL_BURST_BITS-1:0]];
   assign here_known = tail.burst_ptr != burst_write_ptr;
   assign after_known = after_ptr != burst_write_ptr;
   assign here_shape = line_shape(tail.burst_line, here_entry);
@@ -239,7 +236,7 @@ module rpe_fill_staging
   logic [3:0] item_stop;
   plan_t      item_next;
 
-  assign tail_launch = launch_entry[tail.launch_ptr[1:0]];
+  assign tail_launch = launch_entry[tail.launch_ptr[FILL_LAUNCH_BITS-1:0]];
   assign launch_in = tail.launch_ptr != launch_write_ptr;
   assign item_valid = tail.active && tail_divided && (tail.held_next || tail.line_known);
   assign item_held = tail.held_next;
@@ -429,7 +426,7 @@ module rpe_fill_staging
     end
 
     switch_next = item_next;
-    switch_next.launch_ptr = tail.launch_ptr + 3'd1;
+    switch_next.launch_ptr = tail.launch_ptr + 1'b1;
     switch_next.active = 1'b1;
     switch_next.queue_id = next_queue;
     switch_next.size_m1 = tail_launch.size_m1;
@@ -543,7 +540,7 @@ module rpe_fill_staging
         end else if (item_used) begin
           tail <= item_next;
         end else if (!tail.active && launch_in) begin
-          tail.launch_ptr <= tail.launch_ptr + 3'd1;
+          tail.launch_ptr <= tail.launch_ptr + 1'b1;
           tail.active <= 1'b1;
           tail.queue_id <= tail_launch.queue_id;
           tail.size_m1 <= tail_launch.size_m1;
@@ -576,8 +573,8 @@ module rpe_fill_staging
           ahead[shifted_valid[0]].extra_slots <= switch_slots;
           ahead[shifted_valid[0]].dwords <= tail.line_dwords;
           ahead[shifted_valid[0]].last <= tail.line_last;
-          ahead[shifted_valid[0]].burst <= tail.burst_ptr[2:0];
-          ahead[shifted_valid[0]].launch <= tail.launch_ptr - 3'd1;
+          ahead[shifted_valid[0]].burst <= tail.burst_ptr[FILL_BURST_BITS-1:0];
+          ahead[shifted_valid[0]].launch <= tail.launch_ptr - 1'b1;
           ahead[shifted_valid[0]].next <= switch_item ? switch_next : item_next;
           ahead_valid[shifted_valid[0]] <= 1'b1;
         end else if (held_fold) begin
@@ -649,24 +646,24 @@ module rpe_fill_staging
   // launches delivered
   // The unpacker reports each launch end a cycle after its last beat, which reaches the port a cycle
   // later still, so the count with this cycle's report never runs behind the port's head launch.
-  logic [2:0] launches_done;
-  logic [2:0] head_launch;
-  logic [2:0] line_launch;
-  logic       line_uncounted;
+  logic [FILL_LAUNCH_BITS:0] launches_done;
+  logic [FILL_LAUNCH_BITS:0] head_launch;
+  logic [FILL_LAUNCH_BITS:0] line_launch;
+  logic                      line_uncounted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       launches_done <= '0;
     end else if (launch_done) begin
-      launches_done <= launches_done + 3'd1;
+      launches_done <= launches_done + 1'b1;
     end
   end
 
-  assign head_launch = launches_done + 3'(launch_done);
+  assign head_launch = launches_done + (FILL_LAUNCH_BITS + 1)'(launch_done);
 
   // With no line planned ahead, take the launch from the tail: the line planned now is the next on
   // R, and the empty slot still holds an older line's launch.
-  assign line_launch = shifted_valid[0] ? shifted[0].launch : tail.launch_ptr - 3'd1;
+  assign line_launch = shifted_valid[0] ? shifted[0].launch : tail.launch_ptr - 1'b1;
   assign line_uncounted = line_launch != head_launch;
 
   // R intake at the east edge
@@ -677,7 +674,7 @@ module rpe_fill_staging
   logic                       intake_rlast;
   logic [3:0]                 intake_dwords;
   logic                       intake_last;
-  logic [2:0]                 intake_burst;
+  logic [FILL_BURST_BITS-1:0] intake_burst;
 
   // Enabled by the registered axi_rready alone, to keep axi_rvalid out of a
   // gate enable. A load without a beat leaves intake_valid low.

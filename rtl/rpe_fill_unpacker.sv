@@ -42,8 +42,6 @@ module rpe_fill_unpacker
   output logic [LINE_BITS-1:0]          fill_data
 );
 
-  localparam int LAUNCH_DEPTH = 4;
-
   typedef struct packed {
     logic [1:0]                   queue_id;
     logic [TAG_BITS-1:0]          tag;
@@ -60,19 +58,19 @@ module rpe_fill_unpacker
   } beat_t;
 
   // launch queue
-  launch_t    launch_entry [LAUNCH_DEPTH];
-  logic [2:0] launch_write_ptr;
-  logic [2:0] launch_read_ptr;
-  logic       launch_waiting;
-  launch_t    launch_head;
-  logic       launch_load;
+  launch_t                   launch_entry [FILL_LAUNCHES];
+  logic [FILL_LAUNCH_BITS:0] launch_write_ptr;
+  logic [FILL_LAUNCH_BITS:0] launch_read_ptr;
+  logic                      launch_waiting;
+  launch_t                   launch_head;
+  logic                      launch_load;
 
   assign launch_waiting = launch_write_ptr != launch_read_ptr;
-  assign launch_head = launch_entry[launch_read_ptr[1:0]];
+  assign launch_head = launch_entry[launch_read_ptr[FILL_LAUNCH_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (launch_issue_valid) begin
-      launch_entry[launch_write_ptr[1:0]] <= {launch_issue_queue, launch_issue_tag, launch_issue_count_m1, launch_issue_size_m1};
+      launch_entry[launch_write_ptr[FILL_LAUNCH_BITS-1:0]] <= {launch_issue_queue, launch_issue_tag, launch_issue_count_m1, launch_issue_size_m1};
     end
   end
 
@@ -82,10 +80,10 @@ module rpe_fill_unpacker
       launch_read_ptr <= '0;
     end else begin
       if (launch_issue_valid) begin
-        launch_write_ptr <= launch_write_ptr + 3'd1;
+        launch_write_ptr <= launch_write_ptr + 1'b1;
       end
       if (launch_load) begin
-        launch_read_ptr <= launch_read_ptr + 3'd1;
+        launch_read_ptr <= launch_read_ptr + 1'b1;
       end
     end
   end

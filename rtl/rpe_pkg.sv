@@ -23,6 +23,16 @@ package rpe_pkg;
   localparam int TAG_BITS = 8;
   localparam int LAUNCH_COUNT_BITS = 12;
 
+  // fill side look-ahead
+  // The walk runs up to eight launches and eight read bursts ahead of the fill port. That hides an
+  // R latency of 20 cycles for one-record launches of eight beats that change queue at every launch,
+  // page crossings included. Sixteen bursts would hide 32 cycles, but their lists do not fit the
+  // frozen outline.
+  localparam int FILL_LAUNCHES = 8;
+  localparam int FILL_LAUNCH_BITS = 3;
+  localparam int FILL_BURSTS = 8;
+  localparam int FILL_BURST_BITS = 3;
+
   // descriptor states
   typedef enum logic [2:0] {
     DESC_FREE = 3'd0,

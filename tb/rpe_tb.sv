@@ -1373,6 +1373,8 @@ module rpe_tb;
     if (spill_total < cycles) fail($sformatf("spill port lost %0d cycles while switching queues", cycles - spill_total));
     check_counters();
     fill_switch();
+    fill_rotation(63, 2, 24);
+    fill_rotation(57, 20, 24);
   endtask
 
   // queue switch at every launch
@@ -1437,6 +1439,58 @@ module rpe_tb;
     if (beats < cycles) fail($sformatf("fill port lost %0d cycles over launches that switch queue", cycles - beats));
 
     for (int i = 0; i < 4; i++) launch(i, PAGE_DWORDS / sizes[i] + 1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // one-record launches in queue order
+  // All four queues get records of one size from a fresh page, so their records cross a page
+  // boundary in consecutive launches, and a record that starts in the last line of a page needs a
+  // burst in each page. The fill port must still deliver a beat in every cycle, with the read
+  // latency hidden too.
+  task automatic fill_rotation(int size, int latency, int per_queue);
+    int waited = 0;
+    longint fill_before;
+    longint start;
+    longint beats;
+    longint cycles;
+    for (int q = 0; q < 4; q++) set_record_size(q, size);
+    for (int q = 0; q < 4; q++) void'(spill(q, per_queue + PAGE_DWORDS / size + 1));
+    wait_spill_idle();
+    wait_cycles(600);
+    while ((model.outstanding.size() > 0 || memory.writes.size() > 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    memory.r_latency_min = latency;
+    memory.r_latency_max = latency;
+    memory.r_gap_percent = 0;
+    memory.ar_ready_percent = 100;
+
+    fill_before = fill_total;
+    for (int i = 0; i < per_queue; i++)
+      for (int q = 0; q < 4; q++) launch(q, 1);
+    waited = 0;
+    while (fill_total == fill_before && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    start = last_fill_cycle;
+    while ((launch_jobs.size() > 0 || launch_valid || model.launches.size() > 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("one-record launches of %0d dwords were not delivered within 20000 cycles", size));
+    beats = fill_total - fill_before;
+    cycles = last_fill_cycle - start + 1;
+    $display("%0d one-record launches of %0d dwords in queue order, R %0d cycles after AR: %0d fill beats in %0d cycles, %s per cycle",
+             4 * per_queue, size, latency, beats, cycles, rate(beats, cycles));
+    add_rate("fill_switch_beats_per_cycle", beats, cycles);
+    if (beats < cycles)
+      fail($sformatf("fill port lost %0d cycles over one-record launches of %0d dwords with R %0d cycles after AR",
+                     cycles - beats, size, latency));
+
+    for (int q = 0; q < 4; q++) launch(q, PAGE_DWORDS / size + 1);
     wait_drained();
     check_counters();
   endtask
