@@ -8,7 +8,9 @@ test or run that covers it (O, E and B from the first review, R from the
 second). The spill-side and fill-side changes after RTL freeze were
 reviewed the same way (S and F). The signed-off layout and its hand-off were
 reviewed from the closure runs' records, release 1.0, the hand-off views and
-one build of the whole flow from an empty build folder (G).
+one build of the whole flow from an empty build folder (G). A reading of the
+ports against the AXI rules and the latency and rate targets, with directed
+traffic, found the faults P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +358,45 @@ one build of the whole flow from an empty build folder (G).
      - the fifth closure run, whose first try stopped on DRT-1231 at a
        scan input and whose second try routed with every other wire kept
        and 0 violations
+   * - P1
+     - A memory fabric that raises AWREADY only after it has seen WVALID, as
+       AMBA AXI4 allows, hung the engine: AWVALID high with the page's
+       address and WVALID low for 500 cycles and more.
+     - serious
+     - A page's W beats wait only for its AW to be issued, not for
+       AWREADY.
+     - the backpressure run's case with AWREADY after the first W beat
+   * - P2
+     - With 1-dword records read just in time (B and R after one cycle), the
+       first line of a page reached the fill port 7 to 14 cycles after its R
+       handshake, because ``axi_rready`` was decided with the launch left in
+       an empty planner slot.
+     - serious
+     - The decision for a line planned in the same cycle takes that line's
+       launch.
+     - the latency run's just-in-time case (fails in 30 of 30 seeds
+       without the fix)
+   * - P3
+     - One-record launches of 63 dwords in queue order, crossing a page in
+       consecutive launches, ran at 0.988 fill beats per cycle (0.64 with R
+       32 cycles after AR), because the walk ran at most three launches
+       ahead.
+     - serious
+     - The walk runs up to eight launches and eight bursts ahead, which
+       holds 1.000 up to an R latency of 20 cycles. The interface states
+       that latency. Sixteen bursts would hold 32 cycles but do not fit the
+       frozen outline.
+     - the switch run's one-record launches at R 2 and 20 cycles after AR
+   * - P4
+     - The clock-tree check read every clock-tree pin's slew but passed a
+       layout over the 60 ps clock-path limit.
+     - minor
+     - It fails where any tree pin is over the clock stage's limit at any
+       corner in either mode.
+     - ``make clock-tree-selftest`` (a buffer pin at 60.4 ps)
+   * - P5
+     - The shift-mode constraints said that functional ports keep their
+       delays, while their false paths remove those ports from timing.
+     - minor
+     - The comment says what the constraints do.
+     - none needed

@@ -629,6 +629,13 @@ the first to carry. With back-to-back R beats a line's own records leave 4
 cycles after its handshake, and a record head that straddles into the next
 line leaves 5 cycles after the first line's handshake.
 
+With ``fill_ready`` high, launches of eight or more fill beats leave at one
+beat per cycle, also when the queue changes at every launch, as long as the
+memory fabric returns each burst's R beats back to back from at most 20
+``clk`` cycles after its AR handshake. The engine has reads outstanding for
+up to eight launches and eight bursts ahead of the launch at the head of the
+launch order.
+
 Registers
 =========
 

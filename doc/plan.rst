@@ -224,6 +224,8 @@ already planned for the lines it has accepted, from the record size and
 position (the horizon). While the consumer is ready and the next line belongs
 to the launch being delivered, the next R beat is accepted only if the
 horizon still lets that line's first beat leave within the latency bound.
+The next line may be one that the planner plans in the same cycle, and it
+then belongs to the launch that the planner is working on.
 Otherwise the latency bound does not count the beat, and R beats are taken
 as fast as the planner can plan them, up to all 128 lines. A consumer stall
 of hundreds of cycles therefore fills the ring with up to four pages instead
@@ -439,7 +441,14 @@ next launch while the current one is read. The walk keeps each queue's last
 planned page (its dword count and address), so a launch that goes on in its
 queue's page skips the table read even after launches of other queues.
 Launches of eight or more fill beats then run at one beat per cycle when the
-queue changes at every launch, for example one 63-dword record per launch.
+queue changes at every launch, for example one 63-dword record per launch,
+as long as the memory fabric returns each burst's R beats back to back from
+at most 20 cycles after its AR handshake. The walk runs up to eight launches
+and eight read bursts ahead of the launch being delivered. That hides the 20
+cycles even when all four queues cross a page in consecutive launches, where
+each launch needs a burst in each page and about ten walk cycles against its
+eight fill cycles. One-record launches of 57 to 63 dwords read 0.999 beats
+per cycle at 24 cycles and 0.966 to 0.974 at 28 (64-dword records 1.000).
 
 Cycle 3 is the long one.
 
@@ -672,6 +681,37 @@ The three changes add 956 flops, 3,466 cells (71,674 in all) and about
 570 um2 of cells with scan flops. In the frozen outline that is about 56%
 utilization instead of 54%.
 
+Three more changes came from faults found at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``rpe_writeback`` loads a page's first W beat once its AW is issued,
+       not after the AW handshake
+     - A memory fabric may hold AWREADY until it sees WVALID (AMBA AXI4,
+       A3.3.1), and with such a fabric the engine stopped with AWVALID high
+       and WVALID low.
+   * - fill staging decides ``axi_rready`` for a line planned in the same
+       cycle with that line's launch
+     - The empty planner slot still held an older line's launch, so the line
+       looked like a later launch's and was taken without the horizon
+       check. With 1-dword records read just in time the first line of a
+       page reached the fill port 7 to 14 cycles after its R handshake.
+   * - the walk runs up to eight launches and eight bursts ahead of the fill
+       port, instead of four launches
+     - When all four queues crossed a page in consecutive one-record
+       launches, four launches of two bursts each used up the look-ahead,
+       and fill dropped to 0.988 beats per cycle with R 2 cycles after AR
+       (0.64 at 32 cycles).
+
+Together they add 249 flops (13,391 in all) and give 72,517 cells, which
+with ABC's buffers removed fill 54.78% of the frozen core. Sixteen bursts
+would have hidden an R latency of 32 cycles, but at 55.14% they do not fit
+the outline.
+
 Data enters and leaves on opposite edges, so the block is cut into vertical
 bands from west to east. The widths below are for the 120 um estimate.
 
@@ -888,12 +928,16 @@ reference model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - spill rate 1.0
    * - switch
      - a different queue at every record, then launches of eight or more
-       fill beats that change queue at every launch, with R at full rate
+       fill beats that change queue at every launch, with R at full rate,
+       and one-record launches in queue order that cross a page in
+       consecutive launches, with R 2 and 20 cycles after AR
      - spill rate 1.0, ``FIGURE fill_switch_beats_per_cycle`` at least 1.0,
        data
    * - latency
      - records straddling lines, 1-dword records, R gaps of one and more
-       cycles, consumer stalls, a stall of 400 cycles over five full pages
+       cycles, consumer stalls, a stall of 400 cycles over five full pages,
+       and launches sent before their 1-dword records with B and R after
+       one cycle
      - ``FIGURE fill_latency_cycles``, the worst over every counted R beat,
        at most 6, and at least 120 lines taken into fill staging during the
        long stall
@@ -910,7 +954,8 @@ reference model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        read-only and unmapped addresses
      - PSLVERR, ring pointers, data
    * - backpressure
-     - random valid and ready on every channel, several reads in flight
+     - random valid and ready on every channel, several reads in flight,
+       and AWREADY held until the write's first W beat
      - data, no beat lost or repeated
    * - reset_core
      - ``rst_n`` alone in mid-traffic, at its minimum length, from a random
