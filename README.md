@@ -1,6 +1,6 @@
 # Pitohui-RPE
 
-Pitohui-RPE is the record paging engine of one shader-engine cluster of a desktop GPU. When a work-graph node's on-chip record queue overflows, the engine packs the queue's records into 1 KB pages and writes each page with one AXI4 burst to a slot of that queue's ring in device memory. Launch intents then name the records that the consumer will launch next, and the engine reads their pages back and streams the records out, record aligned, before the consumer asks for them. Spill and fill each run at one 256-bit beat per cycle at the same time. The block is SystemVerilog, about 70,650 cells and ten SRAM macros, taken to layout in ASAP7 at 1.1 GHz with its power grid fed from the package bumps.
+Pitohui-RPE is the record paging engine of one shader-engine cluster of a desktop GPU. When a work-graph node's on-chip record queue overflows, the engine packs the queue's records into 1 KB pages and writes each page with one AXI4 burst to a slot of that queue's ring in device memory. Launch intents then name the records that the consumer will launch next, and the engine reads their pages back and streams the records out, record aligned, before the consumer asks for them. Spill and fill each run at one 256-bit beat per cycle at the same time. The block is SystemVerilog, about 72,500 cells and ten SRAM macros, taken to layout in ASAP7 at 1.1 GHz with its power grid fed from the package bumps.
 
 ![routed rpe block](runs/layout.png)
 
@@ -12,7 +12,7 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 The block's latest layout is **signed off**: the fifth closure run (runs/fifth_closure_run.rst) ended `make signoff` at `f0e7c25` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), including the locked goal of at least 6 ps of hold at every corner in both modes (worst +8.9 ps), and every own check that `make signoff` runs after it passed. That run took the ECO, the final stage, the GDS and sign-off at `f0e7c25` on copies of the fourth closure run's stages up to detailed routing, whose stage inputs are the same at that commit, so it is not a build from an empty folder. Release 1.1, one build of one commit from an empty folder with `signoff run --release` and the views, has not been made. A build of `d5c63f5` from an empty folder for it repeated the earlier builds byte for byte through global route and its ECO's kept-wire routing stopped twice on DRT-1231 (runs/repeatability.rst). That build has not finished. Since `f0e7c25` the clock-tree and global-route stages have changed (mirroring moved, so that a build repeats; runs/repeatability.rst) and detailed routing runs at fourteen threads, so a build of the latest commit shares no stage after placement with the signed-off layout. The later commits change only documents otherwise. Release 1.0 (`v1.0`) was not signed off. The pending list (signoff/pending) is empty.
 
-The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in seven places, for causes that the seed sweep, the frozen layout's sign-off and its global route found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, and the W data select that synthesis folded into the read-ahead buffer's entry select. The outline stays frozen, so the changed RTL's synthesized netlist fills it to 56.12%. The floorplan stage now removes the 7,312 buffers that ABC's speed script leaves in that netlist before the outline is judged, and the logic then fills 53.89% of the core (runs/floorplan_without_abc_buffers.rst).
+The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in ten places, for causes that the seed sweep, the frozen layout's sign-off, its global route and directed traffic at the ports found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, the W data select that synthesis folded into the read-ahead buffer's entry select, W beats that waited for AWREADY (a fabric that raises AWREADY only after WVALID hung the engine), an R beat taken without the latency check when its line was planned in the same cycle (up to 14 cycles to the fill port), and a fill look-ahead of three launches that lost fill cycles when one-record launches crossed pages in turn. The outline stays frozen. The floorplan stage removes the buffers that ABC's speed script leaves in the synthesized netlist before the outline is judged (runs/floorplan_without_abc_buffers.rst), and the logic then fills 54.78% of the core at `d164535` (53.89% before the last three changes, 56.12% with ABC's buffers before them). The fill look-ahead has eight bursts because sixteen, which would hide an R latency of 32 cycles instead of 20, filled 55.14%, outside the outline check's 54% +-1.
 
 Figures: from the fifth closure run's sign-off (`signoff run --record` at `f0e7c25`, runs/signoff.csv) and the project's own checks that `make signoff` ran after it, unless a row names another run. The release run of release 1.0 (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fifth closure run are described below the table.
 
@@ -20,18 +20,18 @@ The ten SRAM macros have typical Liberty views only, so the timing, slew, port r
 
 | target | specification | measured | state |
 |---|---|---|---|
-| spill throughput | 1.0 beats per cycle | 1.000 (workload, seeds 1 and 57), 1.000 with full pages at B latency 511 (seeds 1, 21, 33, 34, 36 and 57) | met in the bench |
-| fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch | met in the bench |
-| fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall | met in the bench |
+| spill throughput | 1.0 beats per cycle | 1.000 (workload, seeds 1 and 57), 1.000 with full pages at B latency 511 (seeds 1, 21, 33, 34, 36 and 57); in the seed sweep fullpage seed 41 loses 7 cycles (below) | met in the bench |
+| fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch, also over one-record launches that cross a page in consecutive launches with R 2 and 20 cycles after AR (held up to 20 cycles) | met in the bench |
+| fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall and 1-dword records read just in time | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 70,642 synthesized (68,208 at freeze), 13,142 flops; 63,330 at the floorplan without ABC's buffers, 79,262 in the fifth closure run's final netlist with buffers, tie cells and the tree (83,439 in the release 1.0 run) | over the plan at every depth |
+| cells | about 50,000 planned, ceiling 100,000 | 72,517 synthesized at `d164535` (68,208 at freeze), 13,391 flops; 65,028 at the floorplan without ABC's buffers; 79,262 in the fifth closure run's final netlist with buffers, tie cells and the tree (83,439 in the release 1.0 run) | over the plan at every depth |
 | timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | fifth closure run (sign-off): func setup SS +3.9 ps, TT +134.8 ps, FF +189.1 ps; hold SS +10.4 ps, TT +11.0 ps, FF +8.9 ps; shift setup SS +523.3 ps, hold SS +36.2, TT +20.7, FF +8.9 ps. Fourth closure run: setup SS +4.0 ps, hold FF +4.4 ps. Release 1.0 run: setup SS -47.0 ps | met (estimate) |
 | port register skew | 5% of the period (45.5 ps) | fifth closure run (sign-off): 38.5 ps at SS, 27.4 ps at TT, 21.3 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release 1.0 run: 57.6 ps at SS | met (estimate) |
 | slew | 0.32 ns | fifth closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met (estimate) |
 | clock pin slew | 60 ps at TT | 40.2 ps in the fifth closure run (36.5 ps in the fourth, 39.4 ps in the third, 40.2 ps in the release 1.0 run) | met (estimate) |
 | static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.35 mV (1.80%) (`make ir-scaled` on sign-off's 11.00 and 9.08 mV at 1.0 x, fifth closure run) | met (estimate) |
 | SLVT share | at most 35% of cells | 4.1% of 79,262 cells (`make slvt-share`, fifth closure run) | met |
-| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 53.89% at the floorplan without ABC's buffers (`make check-outline` in the fifth closure run; 56.12% with them, as in the release run) | met |
+| outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 54.78% at the floorplan without ABC's buffers at `d164535` (53.89% before the port repairs, `make check-outline` in the fifth closure run; 56.12% with the buffers, as in the release run) | met |
 | power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (fifth closure run) | recorded (estimate) |
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (fifth closure run) | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% in the fifth closure run); six survivors that no legal input can show, each argued in runs/mutants.rst | met |
@@ -59,7 +59,9 @@ Other weaknesses that stay listed:
 - A whole build from an empty folder takes about four and a half hours when the ECO routes once (detailed routing took 1 hour 24 minutes at fourteen threads in the build of `d5c63f5`, runs/repeatability.rst), plus about an hour when a kept-wire try stops on DRT-1231 as in the fifth closure run. A release also needs `signoff run --release`, a second whole sign-off of about 55 minutes, and the views, about 20 minutes.
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
-- The bench took 30.0 s of RTL simulation in the fourth closure run (20.4 s in the third), of the 40 s that sign-off allows.
+- The bench took 30.0 s of RTL simulation in the fourth closure run (20.4 s in the third), of the 40 s that sign-off allows; 10.3 s at `d164535` with five checks at once on an otherwise lightly loaded machine.
+- In the seed sweep of `d164535` (`make sweep`, seeds 1 to 70 of every run) 769 of 770 runs pass. Fullpage seed 41 fails with "spill port lost 7 cycles with 56, 24, 40 and 52-dword records": in that run's second part, launches ask for records in open pages and force short pages, each holding a tracker entry for the full 511 cycles, so the run's premise of full pages does not hold there. The RTL before the port repairs passed seeds 1 to 120 of that run. Not fixed.
+- One-record launches of eight beats that change queue at every launch hold one beat per cycle only while R beats arrive within 20 cycles of AR (0.999 at 24 cycles, 0.966 to 0.974 at 28 for 57 to 63-dword records), and launches of fewer than eight beats can fall below one beat per cycle (0.928 for one-record launches of 40 dwords at 8 cycles, 0.937 for 50-dword records at 32 cycles, in a rate trial of the eight-launch, eight-burst look-ahead), which the plan does not claim.
 - The hand-off timing models' clock-to-output tables are now flat timing's own arrivals at each table load (the SS model the latest, the FF model, the hold view, the earliest), so `make views-check` confirms how they were written and are read rather than comparing an independent model; the setup and hold constraint arcs still come from `write_timing_model` and agree with flat timing to 0.01 ps (doc/handoff.rst, on the fourth closure run's database).
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
 - `.ci/run` (which runs `make ci`) took 26 minutes on a clean clone of `e099859` with an empty HOME, against the 20 aimed at. Its long pole is the early sign-off after placement, about 16 minutes, most of it one single-threaded constraint audit of shift mode.
