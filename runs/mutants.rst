@@ -60,6 +60,11 @@ changed.
        every cycle except when a page of queue 2 opens
      - open page closed late, fill waits
      - caught, latency
+   * - 104
+     - control, 8d6a512
+     - ``rpe_spill_packer.sv:150``, ``older_next`` stuck at 0
+     - two held beats of one queue stored out of order
+     - caught, backpressure
 
 Sign-off mutates the RTL as Yosys reads it, after the loops are unrolled, so
 mutants 19, 100 and 106 each touch one descriptor or one queue. Their sites
@@ -80,6 +85,30 @@ launch, and the fill waits for its write, B response and read. The
 63-dword one-record launches in the latency run showed this as lost fill
 cycles on queue 1 only. They now run on every queue, restoring each
 queue's record size afterwards.
+
+**Mutant 104.** This one comes from a later draw, on the RTL after the
+port repairs (commit 8d6a512), where sign-off caught 26 of 30 mutants and
+17 of 20 in control logic. Its survivors were 19, 21, 25, 28, 95, 100 and
+104. The first six are the same changes as 19, 21, 26, 29, 95 and 100 in
+the table above, renumbered by the draw. The mutant holds the spill
+packer's ``older_next`` at 0, so slot 0 always counts as the older input
+slot. A beat enters slot 1 only while slot 0 stays full, so slot 1 holds
+the older beat only once slot 0 has drained under it. That shows at the
+ports when a beat of queue q waits in slot 1, the beat of another queue in
+slot 0 goes on, and a second beat of q is then taken into slot 0. With q's
+ring full both beats wait, and when a slot of the ring is released the
+mutant stores the later beat first. None of the twelve runs reached that
+order. The held-pair case, added after the full-ring case of the
+backpressure run, builds it with two full two-page rings: a beat of queue 0,
+then one of queue 1, a launch of queue 0, a second beat of queue 1, and
+only then a launch of queue 1. On the mutant the W data check fails on
+queue 1's new page, followed by the read-back and fill data checks of its
+two records. Built against a copy of ``rtl/`` with the change, the run
+fails at seed 1 with ``ERROR cycle 37367: queue 1 page 2 slot 0 dword 0
+(stream 6554): wrote 008dab2f, expected b32ca71d``, and the twelfth run
+fails in both passes, first with ``ERROR cycle 29710: queue 1 page 2 slot
+0 dword 0 (stream 1892): wrote ae36e487, expected b2fe80d5``. The
+unchanged RTL passes all twelve runs.
 
 The seed sweep script (``tests/sweep/run.sh -n 1 -j 4``) ran every test at
 seed 1 on the RTL and on a copy of ``rtl/`` with the one change applied.

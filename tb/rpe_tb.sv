@@ -2202,6 +2202,7 @@ module rpe_tb;
     check_counters();
     write_stall(sizes);
     blocked_ring();
+    held_pair();
     aw_after_w();
   endtask
 
@@ -2296,6 +2297,48 @@ module rpe_tb;
     core_reset_pulse(8);
     wait_ready();
     apb_write(REG_IRQ_ENABLE, 32'h7);
+  endtask
+
+  // two held beats of one queue that entered behind another queue's beat
+  // Queues 0 and 1 have two-page rings full of unread pages. A beat of queue 0 is taken, then a beat of
+  // queue 1 in the next cycle, while the queue 0 beat still waits in the engine. Queue 0's launch lets
+  // its beat go on, the port then takes a second beat of queue 1, and only after that does a launch
+  // of queue 1 free a slot of its ring. The two queue 1 beats must be stored in the order they came.
+  task automatic held_pair();
+    int ring_records = 2 * PAGE_DWORDS / 8;
+    int passing_job;
+    int held_job;
+    longint waits_before;
+    memory_defaults();
+    fill_ready_percent = 100;
+    fill_stall_percent = 0;
+    spill_gap_percent = 0;
+    launch_gap_percent = 0;
+    for (int q = 0; q < 2; q++) begin
+      set_ring(q, ring_base(q, 7), 2);
+      set_record_size(q, 8);
+    end
+    for (int q = 0; q < 2; q++) void'(spill(q, ring_records));
+    wait_spill_idle();
+    wait_cycles(400);
+    for (int q = 0; q < 2; q++)
+      if (model.queue[q].slot_page[0] == null || model.queue[q].slot_page[1] == null
+          || model.queue[q].slot_page[0].received != 0)
+        fail($sformatf("queue %0d's two-page ring was not full of unread pages before the held pair", q));
+
+    // queue 1's launch only once both of its beats are taken
+    waits_before = spill_wait_cycles;
+    passing_job = spill(0, 1);
+    held_job = spill(1, 2);
+    launch(0, ring_records + 1, passing_job, 0);
+    launch(1, ring_records + 2, held_job, 0);
+    wait_drained();
+    $display("held pair: the spill port waited %0d cycles with two beats held, queue 1's second beat taken %0d cycles after queue 0's beat",
+             spill_wait_cycles - waits_before, spill_done_cycle[held_job] - spill_done_cycle[passing_job]);
+    if (spill_wait_cycles - waits_before < 20)
+      fail($sformatf("held pair: the spill port waited only %0d cycles, so the engine never held two beats",
+                     spill_wait_cycles - waits_before));
+    check_counters();
   endtask
 
   // AW and W held low
