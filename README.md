@@ -33,8 +33,8 @@ The ten SRAM macros have typical Liberty views only, so the timing, slew, port r
 | SLVT share | at most 35% of cells | 4.1% of 79,262 cells (`make slvt-share`, fifth closure run) | met |
 | outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 54.78% at the floorplan without ABC's buffers at `d164535` (53.89% before the port repairs, `make check-outline` in the fifth closure run; 56.12% with the buffers, as in the release run) | met |
 | power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (fifth closure run) | recorded (estimate) |
-| coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (fifth closure run) | met |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% in the fifth closure run); six survivors that no legal input can show, each argued in runs/mutants.rst | met |
+| coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (`signoff run --only ...,coverage,mutants` at `d8fd897`) | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% at `d8fd897`); six survivors that no legal input can show, each argued in runs/mutants.rst, and a seventh drawn after the port repairs now caught by the backpressure run | met |
 
 The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
 
