@@ -229,6 +229,15 @@ last commit before them.
      - none
      - not routed
      - ``grt.odb`` byte-equal in all three; placement equal to the fourth closure run's, the clock tree not
+   * - port repair run: the RTL with the W, horizon and look-ahead repairs from an empty build folder
+     - ``d164535``, ``make signoff`` from an empty build folder
+     - GDS, sign-off (SIGNOFF FAIL on the hold goal, 27 checks passed); own clock-tree check failed
+     - +2.0 (sign-off and after the Vt swaps); +1.2 before the ECO, 0.0 at global route
+     - 0.0
+     - +7.9 in functional mode (TT +13.7); +1.8 in shift mode at FF
+     - none
+     - kept-wire tries stopped twice on DRT-1231, every net routed on its guides with 0 router markers; 0 DRC violations
+     - 16 clock-tree buffer pins over 60 ps (91.7 ps at SS); 82,266 cells; 513,913 um of wire; 54.78% at the floorplan
 
 Records:
 
@@ -258,3 +267,6 @@ Records:
   stage, and the clock tree's mirroring (repeatability.rst).
 * The fifth closure run: the ECO keeping clock wires and 6 ps of hold, and a
   router stop on DRT-1231 recovered, to SIGNOFF PASS (fifth_closure_run.rst).
+* The port repair run: the repaired RTL from an empty build folder, a
+  whole ECO routing on the guides, and the shift-mode hold and clock-tree
+  slew misses (port_repair_run.rst).

@@ -10,11 +10,13 @@ The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc
 
 ## Status
 
-The block's latest layout is **signed off**: the fifth closure run (runs/fifth_closure_run.rst) ended `make signoff` at `f0e7c25` with **SIGNOFF PASS**, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and record not applicable), including the locked goal of at least 6 ps of hold at every corner in both modes (worst +8.9 ps), and every own check that `make signoff` runs after it passed. That run took the ECO, the final stage, the GDS and sign-off at `f0e7c25` on copies of the fourth closure run's stages up to detailed routing, whose stage inputs are the same at that commit, so it is not a build from an empty folder. Release 1.1, one build of one commit from an empty folder with `signoff run --release` and the views, has not been made. A build of `d5c63f5` from an empty folder for it repeated the earlier builds byte for byte through global route and its ECO's kept-wire routing stopped twice on DRT-1231 (runs/repeatability.rst). That build has not finished. Since `f0e7c25` the clock-tree and global-route stages have changed (mirroring moved, so that a build repeats; runs/repeatability.rst) and detailed routing runs at fourteen threads, so a build of the latest commit shares no stage after placement with the signed-off layout. The later commits change only documents otherwise. Release 1.0 (`v1.0`) was not signed off. The pending list (signoff/pending) is empty.
+The current RTL is **not signed off**. Three repairs at the ports changed it after the last signed-off layout (W beats no longer wait for AWREADY, the latency check of an R beat whose line is planned in the same cycle, and a fill look-ahead of eight launches), and the clock-tree check now fails on any clock-tree pin over the clock stage's 60 ps clock-path limit. The port repair run (runs/port_repair_run.rst), `make signoff` from an empty build folder at `d164535`, whose stage inputs later commits do not change, ended with **SIGNOFF FAIL**: 27 checks passed, DRC and LVS among them, and the locked hold goal failed at 1.8 ps against 6 ps, in shift mode at FF on a scan input path that the ECO's whole reroute shortened, because the ECO measures hold in functional mode only. Of the own checks, the clock-tree check failed with 16 buffer pins over 60 ps (worst 91.7 ps at a leaf buffer input at SS; every register, macro and clock gate pin is within, at most 50.2 ps), and the others passed. Both misses stand in signoff/pending. The ECO's kept-wire routing stopped twice on DRT-1231 at scan inputs in that run too, and every signal net was then routed again on its guides.
+
+The last signed-off layout is the fifth closure run's (runs/fifth_closure_run.rst), **SIGNOFF PASS** at `f0e7c25` with every own check passing as they stood then, on the RTL before the port repairs. That run reused the fourth closure run's stages up to detailed routing, so it was not a build from an empty folder, and its clock-tree buffer pins were not read against the limit. Release 1.1 has not been made, and release 1.0 (`v1.0`) was not signed off.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in ten places, for causes that the seed sweep, the frozen layout's sign-off, its global route and directed traffic at the ports found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, the W data select that synthesis folded into the read-ahead buffer's entry select, W beats that waited for AWREADY (a fabric that raises AWREADY only after WVALID hung the engine), an R beat taken without the latency check when its line was planned in the same cycle (up to 14 cycles to the fill port), and a fill look-ahead of three launches that lost fill cycles when one-record launches crossed pages in turn. The outline stays frozen. The floorplan stage removes the buffers that ABC's speed script leaves in the synthesized netlist before the outline is judged (runs/floorplan_without_abc_buffers.rst), and the logic then fills 54.78% of the core at `d164535` (53.89% before the last three changes, 56.12% with ABC's buffers before them). The fill look-ahead has eight bursts because sixteen, which would hide an R latency of 32 cycles instead of 20, filled 55.14%, outside the outline check's 54% +-1.
 
-Figures: from the fifth closure run's sign-off (`signoff run --record` at `f0e7c25`, runs/signoff.csv) and the project's own checks that `make signoff` ran after it, unless a row names another run. The release run of release 1.0 (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fifth closure run are described below the table.
+Figures: layout figures come from the port repair run's sign-off (`signoff run --record` at `d164535`, runs/signoff.csv) and the own checks of that run, each row with the fifth closure run's signed-off figures beside them, unless a row names another run. The release run of release 1.0 (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fifth closure run are described below the table.
 
 The ten SRAM macros have typical Liberty views only, so the timing, slew, port register skew, power and IR drop figures below are estimates until the real memories' views replace them.
 
@@ -25,14 +27,14 @@ The ten SRAM macros have typical Liberty views only, so the timing, slew, port r
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall and 1-dword records read just in time | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
 | cells | about 50,000 planned, ceiling 100,000 | 72,517 synthesized at `d164535` (68,208 at freeze), 13,391 flops; 65,028 at the floorplan without ABC's buffers; 79,262 in the fifth closure run's final netlist with buffers, tie cells and the tree (83,439 in the release 1.0 run) | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | fifth closure run (sign-off): func setup SS +3.9 ps, TT +134.8 ps, FF +189.1 ps; hold SS +10.4 ps, TT +11.0 ps, FF +8.9 ps; shift setup SS +523.3 ps, hold SS +36.2, TT +20.7, FF +8.9 ps. Fourth closure run: setup SS +4.0 ps, hold FF +4.4 ps. Release 1.0 run: setup SS -47.0 ps | met (estimate) |
-| port register skew | 5% of the period (45.5 ps) | fifth closure run (sign-off): 38.5 ps at SS, 27.4 ps at TT, 21.3 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release 1.0 run: 57.6 ps at SS | met (estimate) |
-| slew | 0.32 ns | fifth closure run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met (estimate) |
-| clock pin slew | 60 ps at TT | 40.2 ps in the fifth closure run (36.5 ps in the fourth, 39.4 ps in the third, 40.2 ps in the release 1.0 run) | met (estimate) |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.76 mV (2.18%), VSS 11.35 mV (1.80%) (`make ir-scaled` on sign-off's 11.00 and 9.08 mV at 1.0 x, fifth closure run) | met (estimate) |
-| SLVT share | at most 35% of cells | 4.1% of 79,262 cells (`make slvt-share`, fifth closure run) | met |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | port repair run (sign-off): func setup SS +2.0 ps, TT +140.2 ps, FF +189.0 ps; hold SS +20.6 ps, TT +13.7 ps, FF +7.9 ps; shift setup SS +567.3 ps, hold SS +29.7, TT +11.9, FF **+1.8 ps** (goal 6 ps). Fifth closure run (sign-off): func setup SS +3.9 ps, TT +134.8 ps, FF +189.1 ps; hold SS +10.4 ps, TT +11.0 ps, FF +8.9 ps; shift setup SS +523.3 ps, hold SS +36.2, TT +20.7, FF +8.9 ps. Fourth closure run: setup SS +4.0 ps, hold FF +4.4 ps. Release 1.0 run: setup SS -47.0 ps | hold goal not met in shift mode at FF (estimate) |
+| port register skew | 5% of the period (45.5 ps) | port repair run (sign-off): 41.5 ps at SS, 29.3 ps at TT, 22.5 ps at FF, none of 2,057 over. Fifth closure run: 38.5 ps at SS, 27.4 ps at TT, 21.3 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release 1.0 run: 57.6 ps at SS | met (estimate) |
+| slew | 0.32 ns | port repair run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2666 ns at FF. Fifth closure run: worst 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met (estimate) |
+| clock slew | 60 ps at every clock-tree pin (the clock stage's `set_max_transition -clock_path`) | port repair run: sign-off's clock pin check 38.8 ps at TT; `make clock-tree` 16 buffer pins over at SS, worst 91.7 ps (84.9 ps at FF), register, macro and gate pins at most 50.2 ps. Fifth closure run: clock pins 40.2 ps at TT, buffer pins not read | not met (estimate) |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.84 mV (2.20%), VSS 11.39 mV (1.81%) (`make ir-scaled` on sign-off's 11.07 and 9.11 mV at 1.0 x, port repair run; 13.76 and 11.35 mV in the fifth closure run) | met (estimate) |
+| SLVT share | at most 35% of cells | 4.3% of 82,266 cells (`make slvt-share`, port repair run; 4.1% in the fifth closure run) | met |
 | outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 54.78% at the floorplan without ABC's buffers at `d164535` (53.89% before the port repairs, `make check-outline` in the fifth closure run; 56.12% with the buffers, as in the release run) | met |
-| power | peak about 55 mW | 51.2 mW on the workload at SS, 31.5 mW of it in the ten macros (fifth closure run) | recorded (estimate) |
+| power | peak about 55 mW | 51.7 mW on the workload at SS, 31.6 mW of it in the ten macros (port repair run; 51.2 mW in the fifth closure run) | recorded (estimate) |
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (`signoff run --only ...,coverage,mutants` at `d8fd897`) | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% at `d8fd897`); six survivors that no legal input can show, each argued in runs/mutants.rst, and a seventh drawn after the port repairs now caught by the backpressure run | met |
 
