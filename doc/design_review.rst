@@ -336,7 +336,8 @@ traffic, found the faults P1 to P5.
      - They run side by side on two or three threads each. CI still took
        26 minutes, because the early sign-off alone takes about 16 after
        placement, most of it in one single-threaded constraint audit of
-       shift mode, so the 20 minutes aimed at are not met.
+       shift mode. On a faster machine ``make ci`` took 14 minutes, so the
+       20 minutes aimed at are met only there.
      - the CI time on a clean clone (README, Building and testing)
    * - G6
      - While one beat waits on a full ring the other queues get one beat

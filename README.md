@@ -66,7 +66,7 @@ Other weaknesses that stay listed:
 - One-record launches of eight beats that change queue at every launch hold one beat per cycle only while R beats arrive within 20 cycles of AR (0.999 at 24 cycles, 0.966 to 0.974 at 28 for 57 to 63-dword records), and launches of fewer than eight beats can fall below one beat per cycle (0.928 for one-record launches of 40 dwords at 8 cycles, 0.937 for 50-dword records at 32 cycles, in a rate trial of the eight-launch, eight-burst look-ahead), which the plan does not claim.
 - The hand-off timing models' clock-to-output tables are now flat timing's own arrivals at each table load (the SS model the latest, the FF model, the hold view, the earliest), so `make views-check` confirms how they were written and are read rather than comparing an independent model; the setup and hold constraint arcs still come from `write_timing_model` and agree with flat timing to 0.01 ps (doc/handoff.rst, on the fourth closure run's database).
 - The four-state reset simulation (`make xcheck`) runs on the gate-level netlist, because Icarus 13 stops with an internal assertion on fill staging's RTL. It runs both release orders, and in the core-first order it sets the 48 flops of the APB side's power-up request and the core's acknowledge to 0 and to 1 in four cases, whose unknown is simulation pessimism (tests/xcheck/README.rst).
-- `.ci/run` (which runs `make ci`) took 26 minutes on a clean clone of `e099859` with an empty HOME, against the 20 aimed at. Its long pole is the early sign-off after placement, about 16 minutes, most of it one single-threaded constraint audit of shift mode.
+- CI time depends on the machine: `.ci/run` took 26 minutes on a clean clone of `e099859` with an empty HOME, against the 20 aimed at, and `make ci` 14 minutes on a clean clone of `bfab378` on a faster machine. Its long pole is the early sign-off after placement (about 16 and 8 minutes), most of it one single-threaded constraint audit of shift mode.
 
 ## Building and testing
 
@@ -74,7 +74,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and placement, and then four checks of the placed database side by side: `signoff run --early`, the floorplan and scan check, its self-test and the IR estimate at placement. On a clean clone of `e099859` with an empty HOME and nothing else running, `.ci/run` passed in 26 minutes (1,563 s), against the 20 minutes aimed at (31 minutes at `f0e7c25` beside two timing-model sessions). Placement ends after about 12 minutes, and the early sign-off then takes about 16, most of them in one single-threaded constraint audit of shift mode, so running the checks side by side did not shorten CI.
+It runs `signoff run signoff/rpe.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and placement, and then four checks of the placed database side by side: `signoff run --early`, the floorplan and scan check, its self-test and the IR estimate at placement. On a clean clone of `e099859` with an empty HOME and nothing else running, `.ci/run` passed in 26 minutes (1,563 s), against the 20 minutes aimed at (31 minutes at `f0e7c25` beside two timing-model sessions). On a faster machine `make ci` passed in 14 minutes (840 s) on a clean clone of `bfab378` with an empty HOME, its early sign-off taking about 8 minutes after placement. Placement ends after about 12 minutes, and the early sign-off then takes about 16, most of them in one single-threaded constraint audit of shift mode, so running the checks side by side did not shorten CI.
 
 Outside CI:
 
