@@ -138,11 +138,11 @@ ECO_ROUTE_THREADS := 14
 # $(1): the round's database, $(2): the database it starts from
 define eco_round
 $(BUILD)/$(1).hash: $(BUILD)/$(2).odb FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(2).odb flow/rpe/eco.tcl flow/scripts/eco_route.sh $$(STAGE_SCRIPTS) $$(KIT) \
+	@$$(STAMP) $$@ $(BUILD)/$(2).odb flow/rpe/eco.tcl flow/rpe/rpe_shift.sdc flow/scripts/eco_route.sh $$(STAGE_SCRIPTS) $$(KIT) \
 		ECO_ROUTE_THREADS=$$(ECO_ROUTE_THREADS)
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
-	for step in extract repair; do \
+	for step in extract shift repair; do \
 		ECO_STEP=$$$$step ECO_FROM=$(2) ECO_NAME=$(1) $$(OPENROAD) -log $(BUILD)/$(1)_$$$$step.log flow/rpe/eco.tcl > /dev/null \
 			|| { tail -20 $(BUILD)/$(1)_$$$$step.log; exit 1; }; \
 	done

@@ -241,9 +241,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
     -balance_levels -repair_clock_nets
 
 # A macro clock pin loads 25 fF, as much as a leaf's flops together, so each
-# macro gets a clock buffer of its own beside its pins. The buffer hangs from
-# the net above the leaf buffer of the nearest register on the same ungated
-# clock, so the macro is clocked at the level of its neighbours.
+# macro clock pin gets a clock buffer of its own beside it. The buffers hang
+# from the net above the leaf buffer of the nearest register on the same
+# ungated clock, so the macro is clocked at the level of its neighbours. One
+# buffer for both clock pins of a register file (50 fF) gave 64 to 65 ps of
+# slew at its output at SS, over the clock-path limit.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_cell} continue
@@ -298,18 +300,23 @@ dict for {macro pins} $macro_pins {
         set buffer_x [expr {[$box xMax] + $gap}]
     }
 
-    set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-    set clock_net [odb::dbNet_create $block macro_clock_$index]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $clock_net
     foreach pin $pins {
-        [lindex $pin 0] connect $clock_net
+        set pin_iterm [lindex $pin 0]
+        lassign [$pin_iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            set pin_y $y
+        }
+        set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+        set clock_net [odb::dbNet_create $block macro_clock_$index]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $clock_net
+        $pin_iterm connect $clock_net
+        $buffer setLocation $buffer_x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts "$macro/[[$pin_iterm getMTerm] getName] on [$buffer getName], from [$parent getName]"
+        incr index
     }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    puts "$macro: [llength $pins] clock pins on [$buffer getName], from [$parent getName]"
-    incr index
 }
 detailed_placement
 

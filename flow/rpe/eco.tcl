@@ -5,9 +5,9 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/timing.tcl
 
-# Three sessions (ECO_STEP): extract, repair and route. The extraction drops
-# the router's patches from the database it runs on, and the router needs
-# none of the timing views that the repair holds.
+# Four sessions (ECO_STEP): extract, shift, repair and route. The extraction
+# drops the router's patches from the database it runs on, and the router
+# needs none of the timing views that the repair holds.
 #
 # A round starts from the database ECO_FROM (route for the first, eco for the
 # second) and writes ECO_NAME.odb. The second round repairs what the first
@@ -20,11 +20,204 @@ set eco_from $::env(ECO_FROM)
 set eco_name $::env(ECO_NAME)
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+# A copy of a SPEF without the named nets, which then keep the
+# placement estimates read before it
+proc spef_without {from to names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set dropped [dict create]
+    set skip 0
+    set in [open $from]
+    set out [open $to w]
+    while {[gets $in line] >= 0} {
+        if {$skip} {
+            if {$line eq "*END"} {
+                set skip 0
+            }
+            continue
+        }
+        if {[regexp {^\*D_NET (\*\d+) } $line -> id] && [dict exists $dropped $id]} {
+            set skip 1
+            continue
+        }
+        if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $wanted $name]} {
+            dict set dropped $id 1
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    return [dict size $dropped]
+}
+
+
+# A delay buffer in front of a load pin, beside the pin's cell
+proc pad_pin {iterm master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# Hold in scan shift mode, the floor of the met rule below and the slack the
+# padding aims at (ps). The repair step times the functional mode only, in
+# which the scan_in ports have no input delay, so the paths from them to the
+# first flop of each chain are not timed there, and shift mode has a session
+# of its own ahead of it.
+set shift_floor 7.0
+set shift_target 10.0
+set shift_pad_master BUFx2_ASAP7_75t_R
+
 if {$step eq "extract"} {
     read_db $build_dir/$eco_from.odb
     define_process_corner -ext_model_index 0 $rules
     extract_parasitics -ext_model_file $rules
     write_spef $build_dir/$eco_from.spef
+    exit
+}
+
+# Shift step: hold in scan shift mode on the extracted parasitics, at the
+# three corners. On the port repair run's layout the first round routed
+# every signal net again on its guides after two DRT-1231 stops, which took
+# the path from scan_in[4] to the first flop of its chain from +10.0 ps to
+# +1.8 ps at FF, and no step timed shift mode again. Each scan enable or
+# scan data pin under the floor gets delay buffers in front of it, one round
+# at a time, until its hold slack reaches the target at every corner, timed
+# with placement estimates for the nets that the buffers change. The step
+# writes the pins and their buffer counts, which the repair step applies to
+# its database, and saves no database itself. An endpoint of another kind
+# under the floor is listed and left; setup in shift mode (a 10 ns period)
+# is not judged here.
+if {$step eq "shift"} {
+    set eco_corners {SS TT FF}
+    source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+    define_corners {*}$eco_corners
+    foreach corner $eco_corners {
+        foreach lib [concat [cell_liberty $corner] [macro_liberty]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/$eco_from.odb
+    set_parasitic_model
+    foreach corner $eco_corners {
+        read_spef -corner $corner $build_dir/$eco_from.spef
+    }
+    set ::clock_tree_built 1
+    read_checked_sdc flow/rpe/rpe_shift.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $eco_corners {
+        read_spef -corner $corner $build_dir/$eco_from.spef
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $shift_pad_master]
+
+    proc shift_hold {corner args} {
+        set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack {*}$args]
+        if {![llength $paths]} {
+            return 1e9
+        }
+        return [sta::time_sta_ui [[lindex $paths 0] slack]]
+    }
+    proc shift_figures {} {
+        set line ""
+        foreach corner $::eco_corners {
+            append line [format "shift hold %s %.1f ps, " $corner [shift_hold $corner]]
+        }
+        return [string range $line 0 end-2]
+    }
+    proc pin_hold {iterm} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slack 1e9
+        foreach corner $::eco_corners {
+            set slack [expr {min($slack, [shift_hold $corner -to $pin])}]
+        }
+        return $slack
+    }
+
+    # scan enable and scan data pins under a slack in shift mode at any
+    # corner; other endpoints under it go to ::shift_left
+    set ::shift_left [dict create]
+    proc scan_pins_under {slack_max} {
+        set found {}
+        foreach corner $::eco_corners {
+            foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
+                set pin [[$path_end path] pin]
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]
+                        || [[$iterm getMTerm] getName] ni {SI SE}} {
+                    if {![dict exists $::shift_left [get_full_name $pin]]} {
+                        dict set ::shift_left [get_full_name $pin] [format "%s at %s %.1f ps" \
+                            [get_full_name $pin] $corner [sta::time_sta_ui [$path_end slack]]]
+                    }
+                } elseif {$iterm ni $found} {
+                    lappend found $iterm
+                }
+            }
+        }
+        return $found
+    }
+
+    # Each round pads the scan pins under the floor, and those padded before
+    # that are still under the target.
+    set before [shift_figures]
+    set pins {}
+    set counts [dict create]
+    set edited {}
+    for {set round 1} {$round <= 6} {incr round} {
+        set short [scan_pins_under $shift_floor]
+        foreach iterm $pins {
+            if {$iterm ni $short && [pin_hold $iterm] < $shift_target} {
+                lappend short $iterm
+            }
+        }
+        if {![llength $short]} break
+        foreach iterm $short {
+            if {$iterm ni $pins} {
+                lappend pins $iterm
+                dict set counts $iterm 0
+            }
+            set index [dict get $counts $iterm]
+            set name shift_hold_${eco_name}_[lsearch -exact $pins $iterm]_$index
+            lappend edited [[$iterm getNet] getName] ${name}_net
+            pad_pin $iterm $master $name
+            dict incr counts $iterm
+        }
+        estimate_parasitics -placement
+        spef_without $build_dir/$eco_from.spef $build_dir/${eco_name}_shift.spef $edited
+        foreach corner $eco_corners {
+            read_spef -corner $corner $build_dir/${eco_name}_shift.spef
+        }
+    }
+    set left [dict values $::shift_left]
+
+    set channel [open $build_dir/${eco_name}_shift.txt w]
+    set report [open $build_dir/${eco_name}_shift.rpt w]
+    puts $report "from $eco_from, on its extracted parasitics, scan shift mode (three corners in one session)"
+    puts $report "before: $before"
+    puts $report "scan pins padded [llength $pins] (under $shift_floor ps, or padded and still under $shift_target ps), other endpoints under $shift_floor ps [llength $left]"
+    foreach iterm $pins {
+        set count [dict get $counts $iterm]
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        puts $channel [list $count [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        puts $report [format "  %s: %d delay buffers (%s), then %.1f ps" $pin_name $count $shift_pad_master [pin_hold $iterm]]
+    }
+    foreach text $left {
+        puts $report "  left: $text"
+    }
+    if {[llength $pins]} {
+        puts $report "after, with placement estimates for the changed nets: [shift_figures]"
+    }
+    close $channel
+    close $report
     exit
 }
 
@@ -113,38 +306,6 @@ if {$step eq "repair"} {
             }
         }
         return $boxes
-    }
-
-    # A copy of a SPEF without the named nets, which then keep the
-    # placement estimates read before it
-    proc spef_without {from to names} {
-        set wanted [dict create]
-        foreach name $names {
-            dict set wanted $name 1
-        }
-        set dropped [dict create]
-        set skip 0
-        set in [open $from]
-        set out [open $to w]
-        while {[gets $in line] >= 0} {
-            if {$skip} {
-                if {$line eq "*END"} {
-                    set skip 0
-                }
-                continue
-            }
-            if {[regexp {^\*D_NET (\*\d+) } $line -> id] && [dict exists $dropped $id]} {
-                set skip 1
-                continue
-            }
-            if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $wanted $name]} {
-                dict set dropped $id 1
-            }
-            puts $out $line
-        }
-        close $in
-        close $out
-        return [dict size $dropped]
     }
 
     # what the repairs can touch
@@ -336,6 +497,29 @@ if {$step eq "repair"} {
         puts "ECO hold buffer removed: $name, without it$text"
     }
 
+    # The shift step's delay buffers, in front of the scan pins that it found
+    # under the floor in shift mode
+    set shift_pads {}
+    set channel [open $build_dir/${eco_name}_shift.txt]
+    set shift_lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set pad_master [[ord::get_db] findMaster $shift_pad_master]
+    set pad_index 0
+    foreach line $shift_lines {
+        if {$line eq ""} continue
+        lassign $line count inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+            error "ECO: the shift step named $inst_name/$term_name, which is not in $eco_from.odb"
+        }
+        set iterm [$inst findITerm $term_name]
+        for {set index 0} {$index < $count} {incr index} {
+            pad_pin $iterm $pad_master shift_hold_${eco_name}_${pad_index}_$index
+        }
+        lappend shift_pads "$inst_name/$term_name: $count"
+        incr pad_index
+    }
+
     # Placement estimates under the extracted parasitics, so that a net which
     # the repairs change or create is estimated again from its pins' places,
     # where without them it would be timed with no wire at all (EST-0027).
@@ -370,7 +554,8 @@ if {$step eq "repair"} {
     # A round whose layout already meets what it repairs, by met_margin or
     # more, repairs nothing: setup and hold at every corner of this session
     # on the extracted parasitics, no slew or capacitance limit broken, no
-    # port register clock moved or left late and no hold buffer removed. Its
+    # port register clock moved or left late, no hold buffer removed and no
+    # scan pin under the shift step's floor. Its
     # route step then finds no net without wires and keeps the database as it
     # is. On the third closure run, the second round's extraction matched
     # sign-off's worst setup slack to 0.1 ps, so a margin of 1 ps covers the
@@ -398,6 +583,9 @@ if {$step eq "repair"} {
     }
     if {[llength $recovered]} {
         lappend unmet "hold buffers removed"
+    }
+    if {[llength $shift_pads]} {
+        lappend unmet "[llength $shift_pads] scan pins under $shift_floor ps of hold in shift mode"
     }
     set moving {}
     set touched [dict create]
@@ -561,6 +749,10 @@ if {$step eq "repair"} {
     }
     foreach text $hold_kept {
         puts $report "  kept: $text"
+    }
+    puts $report "scan pins given delay buffers for shift-mode hold [llength $shift_pads]"
+    foreach text $shift_pads {
+        puts $report "  $text"
     }
     puts $report "before: $before"
     if {[llength $unmet]} {

@@ -27,53 +27,120 @@ set_global_routing_layer_adjustment M5-$max_signal_layer 0.1
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# A clock buffer at the middle of some sinks of a net, driving them from a net of its own
-proc buffer_sinks {net sinks master name} {
+# A clock buffer driving some sinks of a net from a net of its own, placed
+# at the given point (in database units)
+proc buffer_sinks_at {net sinks master name x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
     set buffered [odb::dbNet_create $block ${name}_net]
     $buffered setSigType CLOCK
-    set x_sum 0
-    set y_sum 0
     foreach sink $sinks {
         $sink disconnect
         $sink connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# A clock buffer at the middle of some sinks of a net, driving them from a net of its own
+proc buffer_sinks {net sinks master name} {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
         lassign [[$sink getInst] getLocation] x y
         incr x_sum $x
         incr y_sum $y
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
+    buffer_sinks_at $net $sinks $master $name [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
 }
 
-# Clock pins over 60 ps of slew at SS get a buffer beside them. The tree was
-# built on placement estimates, and the global routes gave the two line
-# gates of the fill unpacker 94 ps at 40 um from their leaf buffer. A moved
-# late branch can load a leaf again (88 ps on the same gates), so this runs
-# once more after the port registers are balanced. The buffers go in by odb,
-# since insert_buffer stops with a floating point exception on these nets.
+# Every pin of the clock tree over the clock-path limit at SS is repaired,
+# as sign-off's clock-tree check reads them all: register, clock gate and
+# macro clock pins, and the pins of the tree's buffers and inverters. The
+# tree was built on placement estimates, and the global routes gave the two
+# line gates of the fill unpacker 94 ps at 40 um from their leaf buffer; on
+# the port repair run's layout, five leaf buffer inputs on one upper net
+# read 82 to 92 ps after routing, 82 to 90 ps on these global routes, and
+# the pclk root buffers 64 ps behind 26 um of wire from the port.
+#
+# - The slow inputs of one net get a buffer that drives them from a net of
+#   their own, halfway between the net's driver and their middle, so that
+#   it splits the wire: for one far sink at its middle, the wire would
+#   stay as long and as slow. On a net that a port drives, the buffer goes
+#   at the port's pin.
+# - A buffer whose own output is over the limit is made a BUFx24 at its Vt,
+#   and its loads are left to that.
+#
+# A moved late branch can load a leaf again (88 ps on the fill unpacker's
+# gates), so this runs once more after the port registers are balanced. The
+# buffers go in by odb, since insert_buffer stops with a floating point
+# exception on these nets.
 proc buffer_slow_clock_pins {limit master prefix} {
-    set clock_pins [concat [all_registers -clock_pins] \
-        [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]]
+    set block [ord::get_db_block]
     set slow {}
-    foreach pin $clock_pins {
-        if {[get_property $pin slew_max] > $limit} {
-            set iterm [sta::sta_to_db_pin $pin]
+    set slow_drivers {}
+    set left {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin slew_max] <= $limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            lappend left [get_full_name $pin]
+        } elseif {[$iterm isOutputSignal]} {
+            lappend slow_drivers $iterm
+        } else {
             dict lappend slow [[$iterm getNet] getName] $iterm
         }
     }
     global_route -start_incremental
+    set resized 0
+    set driven_nets {}
+    foreach iterm $slow_drivers {
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $name -> vt] || [string match BUFx24_* $name]} {
+            lappend left "[$inst getName]/[[$iterm getMTerm] getName] ($name)"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
+        lappend driven_nets [[$iterm getNet] getName]
+        incr resized
+    }
     set index 0
     dict for {name sinks} $slow {
-        buffer_sinks [[ord::get_db_block] findNet $name] $sinks $master ${prefix}_$index
+        if {$name in $driven_nets} continue
+        set net [$block findNet $name]
+        set x_sum 0
+        set y_sum 0
+        foreach sink $sinks {
+            lassign [[$sink getInst] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set x [expr {$x_sum / [llength $sinks]}]
+        set y [expr {$y_sum / [llength $sinks]}]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        } elseif {[llength [$net getBTerms]]} {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+        }
+        buffer_sinks_at $net $sinks $master ${prefix}_$index $x $y
         incr index
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $::build_dir/grt_delay_congestion.rpt
     estimate_parasitics -global_routing
-    puts "clock nets with pins over $limit ps: $index"
+    puts "clock nets with input pins over $limit ps buffered: $index, buffers made BUFx24: $resized"
+    foreach text $left {
+        puts "clock pin over $limit ps left: $text"
+    }
 }
 
 set clock_slew_limit 60
