@@ -59,7 +59,7 @@ proc buffer_sinks {net sinks master name} {
     buffer_sinks_at $net $sinks $master $name [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
 }
 
-# Every pin of the clock tree over the clock-path limit at SS is repaired,
+# Every pin of the clock tree over the clock-path limit at SS, less a margin, is repaired,
 # as sign-off's clock-tree check reads them all: register, clock gate and
 # macro clock pins, and the pins of the tree's buffers and inverters. The
 # tree was built on placement estimates, and the global routes gave the two
@@ -143,9 +143,13 @@ proc buffer_slow_clock_pins {limit master prefix} {
     }
 }
 
+# The repair aims 5 ps under the limit: from these global routes to the
+# routed layout, a repair buffer's input on a clock net went from 64.3 to
+# 67.7 ps in the port repair run.
 set clock_slew_limit 60
+set clock_slew_margin 5
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
-buffer_slow_clock_pins $clock_slew_limit $clock_master clock_slew
+buffer_slow_clock_pins [expr {$clock_slew_limit - $clock_slew_margin}] $clock_master clock_slew
 
 # Sign-off holds the port registers to the mean clock arrival of all the
 # clock's registers (mean_clock_arrival), not to their own mean. On the routed
@@ -258,7 +262,7 @@ foreach round {1 2 3 4} {
     estimate_parasitics -global_routing
 }
 
-buffer_slow_clock_pins $clock_slew_limit $clock_master clock_slew_again
+buffer_slow_clock_pins [expr {$clock_slew_limit - $clock_slew_margin}] $clock_master clock_slew_again
 
 save_stage grt
 
