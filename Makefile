@@ -128,11 +128,11 @@ eco: $(BUILD)/vt_swap2.odb
 # The ECO's router runs alone and sweeps the whole block three times for a
 # few thousand nets, so it gets more threads, pinned like the rest: 14 of the
 # machine's 15 cores (at 12, the first sweep of the third closure run's second
-# round kept 10.5 cores busy on average over 26 minutes). A try keeps the
-# wires of every net that the repair left alone, the scan enable nets aside.
-# Should it stop on a pin that it finds no access point for (DRT-1231), the
-# next try gives that pin's net up as well, and after four tries every net
-# is routed again from fresh global routes.
+# round kept 10.5 cores busy on average over 26 minutes). Its first try keeps
+# the wires of every net that the repair left alone. Should it stop on a pin
+# that it finds no access point for (DRT-1231), every signal net is routed
+# again on its guides, and from fresh global routes only if that fails
+# (flow/scripts/eco_route.sh).
 ECO_ROUTE_THREADS := 14
 
 # $(1): the round's database, $(2): the database it starts from

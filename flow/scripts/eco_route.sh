@@ -12,10 +12,14 @@ threads=$4
 # A kept-wire try that stops on a pin without an access point (DRT-1231)
 # gives the pin's net up: its wires go on the next try. After this many
 # tries every signal net is routed again on its guides, and should that fail,
-# from fresh global routes. A kept-wire try takes about an hour on this block
-# whether it ends or stops, and a routing on the guides about as long as the
-# route stage.
-kept_tries=2
+# from fresh global routes. A kept-wire try takes 20 to 25 minutes on this
+# block before it stops, and a routing on the guides about as long as the
+# route stage. One try is made: a second try stopped too in the first
+# rounds of the port repair run and the tree repair run (it ended in the
+# fifth closure run), and the routing on the guides does not depend on the
+# tries, since it routes every signal net again from the round's repaired
+# database.
+kept_tries=1
 
 drop=$build/${name}_route_drop.txt
 rm -f "$build/${name}"_route_*.log

@@ -85,7 +85,7 @@ Outside CI:
 | `make own-checks` | the checks that sign-off leaves to the project: IR drop scaled to 1.25 times peak, SLVT share, outline and utilization, clock insertion delay and skew per corner and mode, and slew at every clock-tree pin against the clock stage's 60 ps clock-path limit (it fails on a pin over it), the four-state reset simulation and the scan shift simulation; `make own-checks-selftest` feeds each one a bad input |
 | `make scan-sim` | shift simulation through all eight scan chains of the final netlist, with cells modelled from Liberty (`make scan-sim-selftest` breaks the netlist first) |
 | `make views` | hand-off views in build/views: GDS, LEF abstract, Liberty for SS (the setup view) and FF (the hold view, with the earliest clock-to-output arrivals), one session per corner, netlist, SPEF per corner, the integration SDC per mode and corner, the bump map and the IR report with its maps (doc/handoff.rst); `make views-check` compares each view with the design it came from, and `make views-check-selftest` feeds each check a bad input |
-| `make eco` | the ECO stage on the routed database, in two rounds, each followed by Vt swaps: extraction; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold to 10 ps, on the extracted parasitics with placement estimates for the nets it changes, legalizing new and resized cells off every clock net's M1 and M2 shapes so that no clock net is rerouted for them; then routing of the changed nets while every other net keeps its wires, where a try that stops on a pin without an access point (DRT-1231) gives that pin's net up and tries once more, after which every signal net is routed again on its guides, and from fresh global routes only if that fails; the round's report names the scope used; then Vt swaps on the round's extracted parasitics for the setup misses at SS (to a faster Vt) and hold under 7 ps at any corner (to a slower one), which keep every wire. A round whose starting layout already meets setup by 1 ps and hold by 7 ps at every corner, with no slew or capacitance miss and no late port register, changes nothing |
+| `make eco` | the ECO stage on the routed database, in two rounds, each followed by Vt swaps: extraction; a scan shift mode session at the three corners, which pads every scan enable and scan data pin under 7 ps of hold with delay buffers to 10 ps; repair of late port register clocks, slew, setup (after giving back hold buffers that setup needs) and hold to 10 ps, on the extracted parasitics with placement estimates for the nets it changes, legalizing new and resized cells off every clock net's M1 and M2 shapes so that no clock net is rerouted for them; then routing of the changed nets while every other net keeps its wires, where a try that stops on a pin without an access point (DRT-1231) is followed by routing every signal net again on its guides, and from fresh global routes only if that fails; the round's report names the scope used; then Vt swaps on the round's extracted parasitics for the setup misses at SS (to a faster Vt) and hold under 7 ps at any corner (to a slower one), which keep every wire. A round whose starting layout already meets setup by 1 ps and hold by 7 ps at every corner in functional mode and hold by 7 ps in shift mode, with no slew or capacitance miss and no late port register, changes nothing |
 | `make sweep` | every bench run for seeds 1 to 70 from one Verilator build, with a table of failing seeds |
 | `make ir-picture` | maps of sign-off's IR drop per rail (runs/ir_vdd.png and runs/ir_vss.png are copies from the run above) |
 | `make picture`, `make grid-picture` | the layout picture above and the grid picture of doc/plan.rst (doc/grid.png), from the final DEF and GDS |
