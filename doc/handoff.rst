@@ -11,8 +11,9 @@ handed off only with its check passing on the same database.
 The views below were built from the release 1.0 run (flow of ``37178a1``,
 final stage and sign-off at ``dda964c``). Sign-off's figures for that run
 are in runs/signoff.csv and in Release run: the changed RTL, routed and
-signed off. The block is not signed off, and the timing and clock misses
-listed there travel with these views.
+signed off. That layout was not signed off, and the timing and clock
+misses listed there travel with these views. The tree repair run's layout
+(runs/tree_repair_run.rst), which is signed off, has no views yet.
 
 Views
 =====

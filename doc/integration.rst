@@ -168,23 +168,23 @@ not part of it, since each port has its budget above.
      - Hold TT
      - Hold FF
    * - functional
-     - +3.9 ps
-     - +134.8 ps
-     - +189.1 ps
-     - +10.4 ps
-     - +11.0 ps
-     - +8.9 ps
+     - +5.9 ps
+     - +137.2 ps
+     - +184.9 ps
+     - +27.5 ps
+     - +14.7 ps
+     - +8.6 ps
    * - scan shift
-     - +523.3 ps
-     - +659.1 ps
-     - +732.7 ps
-     - +36.2 ps
-     - +20.7 ps
-     - +8.9 ps
+     - +563.0 ps
+     - +681.7 ps
+     - +745.9 ps
+     - +33.0 ps
+     - +19.3 ps
+     - +8.6 ps
 
-The figures are sign-off's worst slacks of the fifth closure run
-(runs/fifth_closure_run.rst), the latest layout that sign-off has judged.
-Release 1.1 will replace them with its own.
+The figures are sign-off's worst slacks of the tree repair run
+(runs/tree_repair_run.rst), the latest layout that sign-off has judged and
+passed. Release 1.1 will replace them with its own.
 
 Flat timing of a block inside a top has read hold 4 to 6 ps worse than the
 block timed alone, so the block keeps at least 6 ps of hold at every corner

@@ -238,6 +238,15 @@ last commit before them.
      - none
      - kept-wire tries stopped twice on DRT-1231, every net routed on its guides with 0 router markers; 0 DRC violations
      - 16 clock-tree buffer pins over 60 ps (91.7 ps at SS); 82,266 cells; 513,913 um of wire; 54.78% at the floorplan
+   * - tree repair run: clock-slew repair at every tree pin, shift hold in the ECO
+     - ``5ae7564``, ``make signoff`` with synthesis, floorplan and placement from the port repair run's build
+     - GDS, sign-off (SIGNOFF PASS, 28 checks passed); own checks passed, clock-tree among them
+     - +5.9 (sign-off and after the Vt swaps), -5.9 before the ECO, +0.3 at global route
+     - 0.0
+     - +8.6 in functional mode (TT +14.7); +8.6 in shift mode at FF
+     - none
+     - kept-wire tries stopped on DRT-1231 in both rounds, every net routed on its guides twice with 0 router markers; 0 DRC violations
+     - worst clock-tree pin 51.1 ps at SS; 82,179 cells; 518,649 um of wire; 54.78% at the floorplan
 
 Records:
 
@@ -270,3 +279,6 @@ Records:
 * The port repair run: the repaired RTL from an empty build folder, a
   whole ECO routing on the guides, and the shift-mode hold and clock-tree
   slew misses (port_repair_run.rst).
+* The tree repair run: the clock-slew repair at every clock-tree pin, the
+  scan input padding and the ECO's shift step, two ECO rounds routed on
+  their guides, and the sign-off of the repaired RTL (tree_repair_run.rst).

@@ -4,19 +4,19 @@ Pitohui-RPE is the record paging engine of one shader-engine cluster of a deskto
 
 ![routed rpe block](runs/layout.png)
 
-The signed-off layout of the fifth closure run (`make picture` at `f0e7c25`): the spill staging banks (blue) left of centre, the fill staging banks (green) right of it, the descriptor and launch tables (purple) at the south of the centre band, and the M5 to M7 straps in orange and red over grey standard cells and pale blue signal routing. The black bars outside the die are the pin groups of the west (spill, fill, launch), east (AXI) and north edges. M8 and M9 are hidden; doc/plan.rst shows them with the bumps (`make grid-picture`).
+The signed-off layout of the tree repair run (`make picture` at `5ae7564`): the spill staging banks (blue) left of centre, the fill staging banks (green) right of it, the descriptor and launch tables (purple) at the south of the centre band, and the M5 to M7 straps in orange and red over grey standard cells and pale blue signal routing. The black bars outside the die are the pin groups of the west (spill, fill, launch), east (AXI) and north edges. M8 and M9 are hidden; doc/plan.rst shows them with the bumps (`make grid-picture`).
 
 The documents are in doc/: the plan (doc/plan.rst), the ports and registers (doc/interface.rst), the integration notes, the review table and the Murphi models. runs/ keeps the table of flow runs and a record of each run that decided something.
 
 ## Status
 
-The current RTL is **not signed off**. Three repairs at the ports changed it after the last signed-off layout (W beats no longer wait for AWREADY, the latency check of an R beat whose line is planned in the same cycle, and a fill look-ahead of eight launches), and the clock-tree check now fails on any clock-tree pin over the clock stage's 60 ps clock-path limit. The port repair run (runs/port_repair_run.rst), `make signoff` from an empty build folder at `d164535`, whose stage inputs later commits do not change, ended with **SIGNOFF FAIL**: 27 checks passed, DRC and LVS among them, and the locked hold goal failed at 1.8 ps against 6 ps, in shift mode at FF on a scan input path that the ECO's whole reroute shortened, because the ECO measures hold in functional mode only. Of the own checks, the clock-tree check failed with 16 buffer pins over 60 ps (worst 91.7 ps at a leaf buffer input at SS; every register, macro and clock gate pin is within, at most 50.2 ps), and the others passed. Both misses stand in signoff/pending. The ECO's kept-wire routing stopped twice on DRT-1231 at scan inputs in that run too, and every signal net was then routed again on its guides.
+The current RTL is **signed off** by the tree repair run (runs/tree_repair_run.rst): `make signoff` at `5ae7564` of the RTL with the three port repairs (W beats no longer wait for AWREADY, the latency check of an R beat whose line is planned in the same cycle, and a fill look-ahead of eight launches), with synthesis, floorplan and placement taken from the port repair run's build folder, whose inputs are the same, and every stage from the clock tree on run anew. It ended with **SIGNOFF PASS**: 28 checks passed, DRC and LVS among them, and frozen, antenna, rebuilt, levels, faults and record were not applicable. Every own check passed, the clock-tree check among them: no clock-tree pin is over the clock stage's 60 ps clock-path limit at any corner in either mode (worst 51.1 ps at SS, at a repair buffer's input), and its self-test refused the same reports with one buffer pin raised to 60.4 ps. In the second ECO round the route step's second kept-wire try was stopped by hand and the round's routing on the guides run by hand, after the script was changed to one kept-wire try (`8477c66`); the run record says why the result is the committed flow's.
 
-The last signed-off layout is the fifth closure run's (runs/fifth_closure_run.rst), **SIGNOFF PASS** at `f0e7c25` with every own check passing as they stood then, on the RTL before the port repairs. That run reused the fourth closure run's stages up to detailed routing, so it was not a build from an empty folder, and its clock-tree buffer pins were not read against the limit. Release 1.1 has not been made, and release 1.0 (`v1.0`) was not signed off.
+The flow changes since the port repair run, which failed the hold goal in shift mode (1.8 ps against 6 ps at FF, runs/port_repair_run.rst) and the clock-tree check at 16 buffer pins (worst 91.7 ps at SS): each macro clock pin has a clock buffer of its own; the global-route stage repairs every clock-tree pin over 55 ps, buffer pins included, by a buffer that splits the slow wire or a stronger driver; the scan input paths get delay buffers to 25 ps of hold at FF at global route; and the ECO has a shift step that pads every scan enable and scan data pin under 7 ps of hold in shift mode to 10 ps, within the met rule. Release 1.1 has not been made, and release 1.0 (`v1.0`) was not signed off.
 
 The RTL was frozen at `TRACKER_DEPTH` = 16 with the outline derived from it at 54%: core 141.264 x 169.560 um, die 144.936 x 173.880 um. Since then it has changed in ten places, for causes that the seed sweep, the frozen layout's sign-off, its global route and directed traffic at the ports found (doc/plan.rst, Changes after freeze): a deadlock under back-pressure, lost spill cycles at B latency 511, fill staging that buffered nothing during a consumer stall, lost fill cycles at queue switches, port inputs that reached clock-gate enables, the W data select that synthesis folded into the read-ahead buffer's entry select, W beats that waited for AWREADY (a fabric that raises AWREADY only after WVALID hung the engine), an R beat taken without the latency check when its line was planned in the same cycle (up to 14 cycles to the fill port), and a fill look-ahead of three launches that lost fill cycles when one-record launches crossed pages in turn. The outline stays frozen. The floorplan stage removes the buffers that ABC's speed script leaves in the synthesized netlist before the outline is judged (runs/floorplan_without_abc_buffers.rst), and the logic then fills 54.78% of the core at `d164535` (53.89% before the last three changes, 56.12% with ABC's buffers before them). The fill look-ahead has eight bursts because sixteen, which would hide an R latency of 32 cycles instead of 20, filled 55.14%, outside the outline check's 54% +-1.
 
-Figures: layout figures come from the port repair run's sign-off (`signoff run --record` at `d164535`, runs/signoff.csv) and the own checks of that run, each row with the fifth closure run's signed-off figures beside them, unless a row names another run. The release run of release 1.0 (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fifth closure run are described below the table.
+Figures: layout figures come from the tree repair run's sign-off (`signoff run --record` at `5ae7564`, runs/signoff.csv) and the own checks of that run, each row with the port repair run's and the fifth closure run's figures beside them, unless a row names another run. The release run of release 1.0 (`make signoff` from a clean checkout of `37178a1`, runs/release_run.rst) ended SIGNOFF OPEN with setup at SS (-47.0 ps), port register skew (57.6 ps) and slew (0.3206 ns at FF) open; the runs between it and the fifth closure run are described below the table.
 
 The ten SRAM macros have typical Liberty views only, so the timing, slew, port register skew, power and IR drop figures below are estimates until the real memories' views replace them.
 
@@ -26,21 +26,21 @@ The ten SRAM macros have typical Liberty views only, so the timing, slew, port r
 | fill throughput | 1.0 beats per cycle | 1.000 (workload), 1.000 over launches that change queue at every launch, also over one-record launches that cross a page in consecutive launches with R 2 and 20 cycles after AR (held up to 20 cycles) | met in the bench |
 | fill latency | at most 6 cycles | 6, worst counted R beat of the latency run, with fill staging filled to 128 lines in a 400-cycle consumer stall and 1-dword records read just in time | met in the bench |
 | tracker depth | 16 to 64, from trial synthesis | 16 (66,191 cells; 70,368 at 32, 77,502 at 64 at `fbd7e48`) | set |
-| cells | about 50,000 planned, ceiling 100,000 | 72,517 synthesized at `d164535` (68,208 at freeze), 13,391 flops; 65,028 at the floorplan without ABC's buffers; 79,262 in the fifth closure run's final netlist with buffers, tie cells and the tree (83,439 in the release 1.0 run) | over the plan at every depth |
-| timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | port repair run (sign-off): func setup SS +2.0 ps, TT +140.2 ps, FF +189.0 ps; hold SS +20.6 ps, TT +13.7 ps, FF +7.9 ps; shift setup SS +567.3 ps, hold SS +29.7, TT +11.9, FF **+1.8 ps** (goal 6 ps). Fifth closure run (sign-off): func setup SS +3.9 ps, TT +134.8 ps, FF +189.1 ps; hold SS +10.4 ps, TT +11.0 ps, FF +8.9 ps; shift setup SS +523.3 ps, hold SS +36.2, TT +20.7, FF +8.9 ps. Fourth closure run: setup SS +4.0 ps, hold FF +4.4 ps. Release 1.0 run: setup SS -47.0 ps | hold goal not met in shift mode at FF (estimate) |
-| port register skew | 5% of the period (45.5 ps) | port repair run (sign-off): 41.5 ps at SS, 29.3 ps at TT, 22.5 ps at FF, none of 2,057 over. Fifth closure run: 38.5 ps at SS, 27.4 ps at TT, 21.3 ps at FF, none of 2,057 over; pclk 7.4 ps at SS. Release 1.0 run: 57.6 ps at SS | met (estimate) |
-| slew | 0.32 ns | port repair run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2666 ns at FF. Fifth closure run: worst 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met (estimate) |
-| clock slew | 60 ps at every clock-tree pin (the clock stage's `set_max_transition -clock_path`) | port repair run: sign-off's clock pin check 38.8 ps at TT; `make clock-tree` 16 buffer pins over at SS, worst 91.7 ps (84.9 ps at FF), register, macro and gate pins at most 50.2 ps. Fifth closure run: clock pins 40.2 ps at TT, buffer pins not read | not met (estimate) |
-| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.84 mV (2.20%), VSS 11.39 mV (1.81%) (`make ir-scaled` on sign-off's 11.07 and 9.11 mV at 1.0 x, port repair run; 13.76 and 11.35 mV in the fifth closure run) | met (estimate) |
-| SLVT share | at most 35% of cells | 4.3% of 82,266 cells (`make slvt-share`, port repair run; 4.1% in the fifth closure run) | met |
+| cells | about 50,000 planned, ceiling 100,000 | 72,517 synthesized at `d164535` (68,208 at freeze), 13,391 flops; 65,028 at the floorplan without ABC's buffers; 82,179 placed in the tree repair run's final layout with buffers, tie cells and the tree (82,266 in the port repair run, 83,439 in the release 1.0 run) | over the plan at every depth |
+| timing, both modes, SS and FF, 5% OCV | slack >= 0, and hold >= 6 ps (goal) | tree repair run (sign-off): func setup SS +5.9 ps, TT +137.2 ps, FF +184.9 ps; hold SS +27.5 ps, TT +14.7 ps, FF +8.6 ps; shift setup SS +563.0 ps, hold SS +33.0, TT +19.3, FF +8.6 ps. Port repair run: func setup SS +2.0 ps, hold FF +7.9 ps, shift hold FF +1.8 ps. Fifth closure run: func setup SS +3.9 ps, hold FF +8.9 ps, shift hold FF +8.9 ps. Release 1.0 run: setup SS -47.0 ps | met (estimate) |
+| port register skew | 5% of the period (45.5 ps) | tree repair run (sign-off): 37.8 ps at SS, 26.6 ps at TT, 20.3 ps at FF, none of 2,057 over; pclk 9.9 ps at SS. Port repair run: 41.5 ps at SS. Fifth closure run: 38.5 ps at SS. Release 1.0 run: 57.6 ps at SS | met (estimate) |
+| slew | 0.32 ns | tree repair run (sign-off): no pin over slew or capacitance in either mode at any corner, worst 0.2712 ns at FF. Port repair run: 0.2666 ns at FF. Fifth closure run: 0.2819 ns at FF. Release 1.0 run: 4 pins at 0.3206 ns at FF | met (estimate) |
+| clock slew | 60 ps at every clock-tree pin (the clock stage's `set_max_transition -clock_path`) | tree repair run: sign-off's clock pin check 38.1 ps at TT; `make clock-tree` no tree pin over the limit, worst 51.1 ps at SS (a repair buffer's input; 41.3 ps at FF), register, macro and gate pins at most 45.9 ps. Port repair run: 16 buffer pins over, worst 91.7 ps at SS. Fifth closure run: clock pins 40.2 ps at TT, buffer pins not read | met (estimate) |
+| static IR drop at 1.25 x peak | under 3% (19 mV) per rail | VDD 13.85 mV (2.20%), VSS 12.42 mV (1.97%) (`make ir-scaled` on sign-off's 11.08 and 9.94 mV at 1.0 x, tree repair run; 13.84 and 11.39 mV in the port repair run) | met (estimate) |
+| SLVT share | at most 35% of cells | 4.3% of 82,179 cells (`make slvt-share`, tree repair run; 4.3% in the port repair run) | met |
 | outline | height 1.2 x width at 54%, fixed at freeze | die 144.936 x 173.880 um (25,201.5 um2), core ratio 1.2003, 54.19% at freeze; the changed RTL fills it to 54.78% at the floorplan without ABC's buffers at `d164535` (53.89% before the port repairs, `make check-outline` in the fifth closure run; 56.12% with the buffers, as in the release run) | met |
-| power | peak about 55 mW | 51.7 mW on the workload at SS, 31.6 mW of it in the ten macros (port repair run; 51.2 mW in the fifth closure run) | recorded (estimate) |
+| power | peak about 55 mW | 51.8 mW on the workload at SS, 31.6 mW of it in the ten macros (tree repair run; 51.7 mW in the port repair run) | recorded (estimate) |
 | coverage | 90% of lines and branches | 99.74% lines, 99.48% branches (`signoff run --only ...,coverage,mutants` at `d8fd897`) | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 in control (86.7% and 90.0% at `d8fd897`); six survivors that no legal input can show, each argued in runs/mutants.rst, and a seventh drawn after the port repairs now caught by the backpressure run | met |
 
 The setup and slew misses of the release run come from one net: the fill unpacker's rotate select leaves one buffer that drives 105 gates across the 256-bit lane, which global route read within both limits. The port register skew has a different cause. Sign-off holds every port register to the mean clock arrival of all the clock's registers (348.3 ps at SS on the release layout), while the flow balanced the port registers around their own mean (378.6 ps), so they sit about 37 ps late as a group and their late end fails.
 
-After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed while every other net keeps its wires. A kept-wire try that stops on a pin without an access point (DRT-1231) gives that pin's net up and runs once more; after a second stop every signal net is routed again on its guides, and only if that fails from fresh global routes.
+After the release, the flow with four rounds of port leaf delay was routed once from the release's clock tree (runs/closure_run.rst); its port registers read 56.9 ps at SS against the mean clock arrival. The global-route stage now balances against the mean clock arrival, and the ECO stage (`make eco`) repairs the routed database before the final stage: it hangs port registers later than the bar less 3 ps one stage up the clock tree, repairs slew, setup and hold on the extracted parasitics, and reroutes the nets it changed while every other net keeps its wires. A kept-wire try that stops on a pin without an access point (DRT-1231) is followed by a routing of every signal net on its guides, and only if that fails from fresh global routes.
 
 The second closure run (runs/second_closure_run.rst) took the flow at `225cc0a` from the clock tree to GDS with the ECO. Port register skew met at every corner (40.8 ps at SS), but setup at SS read -4.5 ps, hold at FF -1.4 ps, and 58 pins were over the slew limit on one net that the ECO's rerouting lengthened. A second ECO round on it (`23212e8`, runs/eco_rounds.rst) cleared slew and hold and left setup at SS -9.4 ps, on a path through a buffer that its slew repair had inserted and timed without a wire. No sign-off run on it ended. One was stopped by the kernel for lack of memory, and another reported an equivalence miss that `signoff run --only equiv` on the same files did not repeat.
 
@@ -55,9 +55,9 @@ Other weaknesses that stay listed:
 - One sign-off run on the second ECO round's layout reported 58 registers and outputs that differ from the synthesized netlist; `signoff run --only equiv` on the same files passed, and a comparison of the two rounds' databases found no change of function (runs/eco_rounds.rst). It is not explained.
 - The ECO's repair on the second round's own result stopped with a segmentation fault in the resizer's first Vt swap (in `grt::GlobalRouter::addDirtyNet`), with and without the newer repair steps, so a third round was not run (runs/eco_rounds.rst).
 - The ECO's repair times the nets it changes by placement estimates, which are off by about a fifth either way net by net (10th and 90th percentiles 0.78 and 1.21 of the extracted capacitance, within 3.5% in sum; `flow/scripts/estimate_error.tcl` on the third closure run). Since it repairs the paths that read worst, those it leaves near its margin are the ones whose nets read light, so its 10 ps margin is largely spent by its own rerouting (runs/third_closure_run.rst); the Vt swap stage stands behind it, but a miss that no Vt swap can close would stay after the second round.
-- The ECO's router sweeps the whole block for about 80 minutes to route some 1,500 nets, with more processor time (about 14 core-hours in the fourth closure run) than the whole detailed route took (about 13). It took 79 minutes at 14 threads in the fourth closure run against 78 at 12 in the third. Its kept-wire tries have stopped on DRT-1231 about an hour in, on pins of cells that the repair had not touched, both with and without every scan enable net routed anew; the cause is not known, so a round can take two such tries and a routing of the whole block on its guides.
+- The ECO's router sweeps the whole block for about 80 minutes to route some 1,500 nets, with more processor time (about 14 core-hours in the fourth closure run) than the whole detailed route took (about 13). It took 79 minutes at 14 threads in the fourth closure run against 78 at 12 in the third. Its kept-wire tries have stopped on DRT-1231 about an hour in, on pins of cells that the repair had not touched, both with and without every scan enable net routed anew; the cause is not known, so a round can take two such tries and a routing of the whole block on its guides. In the tree repair run the first try stopped in both rounds (on scan inputs of fill unpacker flops, one of them the same pin as in the port repair run), and the route step now makes one kept-wire try before routing every signal net on its guides.
 - `make signoff` runs the own checks in a sub-make that does not carry make's `-o` options, so a build folder whose earlier stages are older than the flow rebuilds them there.
-- Setup at SS is +3.9 ps in the signed-off layout, little for a chip to take (doc/integration.rst, Timing margins). The ECO's first round repaired it to +13.6 ps on the old parasitics and its rerouting took 9.7 ps of that back, as in earlier runs, and the met rule keeps any layout that meets setup by 1 ps.
+- Setup at SS is +5.9 ps in the signed-off layout of the tree repair run, little for a chip to take (doc/integration.rst, Timing margins). Each of its ECO rounds routed every signal net again on its guides after a kept-wire try stopped on DRT-1231, which took setup at SS from the repair's +11.1 and +10.0 ps to -14.8 and -7.0 ps; Vt swaps, which keep every wire, took it back each time, and the met rule keeps any layout that meets setup by 1 ps.
 - A whole build from an empty folder takes about four and a half hours when the ECO routes once (detailed routing took 1 hour 24 minutes at fourteen threads in the build of `d5c63f5`, runs/repeatability.rst), plus about an hour when a kept-wire try stops on DRT-1231 as in the fifth closure run. A release also needs `signoff run --release`, a second whole sign-off of about 55 minutes, and the views, about 20 minutes.
 - With two beats of a full queue held (for example both beats of a 9-dword record), `spill_ready` stays low for every queue. The ports do not show a full ring, so the interface leaves this case to the queue fabric, and no bench run builds it (runs/bench.rst, doc/design_review.rst S1).
 - While one beat waits on a full ring, the other queues get one beat every two cycles (S2).
