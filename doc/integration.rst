@@ -252,9 +252,13 @@ case from meeting a launch that is short of records. While a launch it has
 sent still needs records not yet taken on the spill port, it offers new
 beats only of that launch's queue, and it sends such a launch only while no
 beat of another queue waits on the spill port. It must also not offer a
-second beat of a queue whose ring its own page count shows as full while
-such a launch may follow. Pitohui-RPE interface, section Ordering rules,
-gives the cases.
+second beat of a queue whose ring may be full while such a launch may
+follow. The ports show neither when a launch closes a page (after the
+launch's last record, at the current write position) nor when a slot is
+released (at the page's last R beat), so the fabric cannot count a ring's
+pages exactly. It keeps an upper bound on the ring's pages in use, from the
+dwords taken and not yet delivered and the launches not yet finished.
+Pitohui-RPE interface, section Ordering rules, gives the cases.
 
 Scan
 ====

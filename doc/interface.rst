@@ -490,8 +490,10 @@ so a launch may start on the fill port before all of its records are in.
 ``launch_ready`` can be low in any cycle. It is low while the core is in
 reset and until it has its configuration again, while the launch table is
 full, and for one cycle when a read of the single-port launch table finds
-the port taken by a write. Forty one-record launches offered back to back,
-with their records already spilled, enter in about 61 cycles.
+the port taken by a write. The engine takes up to 130 launches that wait for
+their records, and then holds ``launch_ready`` low until one is served.
+Forty one-record launches offered back to back, with their records already
+spilled, enter in about 61 cycles.
 
 Page reads
 ==========
@@ -740,6 +742,9 @@ An access gets PSLVERR and changes nothing in these cases.
 * A write goes to ``RECORD_SIZE(q)`` while the spill port has taken part of
   a record of queue q.
 
+The rings of different queues must not overlap. The engine does not check
+this.
+
 An accepted write to ``RING_BASE_LO(q)``, ``RING_BASE_HI(q)`` or
 ``RING_SIZE(q)`` sets both ring pointers of queue q (write slot and read slot)
 to slot 0. While the core handles a write to one of these four registers of
@@ -861,7 +866,8 @@ with the outcome in each case.
        ring drains only through a later launch, and the waiting launch
        blocks the launches behind it. The engine does not remove this case,
        and the ports do not show a full ring. The queue fabric must avoid
-       it from its own count of each ring's pages. While a launch it has
+       it from an upper bound on each ring's pages in use, as Pitohui-RPE
+       integration notes, section Full rings, describes. While a launch it has
        sent still needs records not yet taken on the spill port, it offers
        new beats only of the first such launch's queue, and it sends such a
        launch only while no beat of another queue waits on the spill port.
